@@ -1,0 +1,76 @@
+# Lundy-BTR build
+
+SHELL := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+TOP := lundy_btr
+BUILD := build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_SIM_FILES := $(filter-out rtl/lundy_pll.sv,$(RTL_FILES))
+MODEL_FILES := views/fakeram_256x128_model.sv views/fakeram7_256x32_model.sv views/fakeregfile_128x64_model.sv \
+               views/lundy_pll_model.sv views/asap7_cells_model.sv
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: all lint vectors bench unit ci signoff early check-floorplan reset-xcheck scan-shift clean
+
+all: bench
+
+# RTL checks
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL_SIM_FILES) $(MODEL_FILES)
+
+# Reference model and vectors
+
+vectors:
+	$(PYTHON) model/scenario.py --out tests/cases
+
+# Own simulation of the top-level bench
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; [print(p.replace(' ', '%')) for p in json.load(open('design.json'))['bench']['plusargs']]")
+
+$(BENCH_DIR)/Vlundy_btr_tb: $(RTL_SIM_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j 8 --timescale 1ns/1ps --top-module lundy_btr_tb \
+	  -Mdir $(BENCH_DIR)/obj -o ../Vlundy_btr_tb $(RTL_SIM_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+bench: $(BENCH_DIR)/Vlundy_btr_tb
+	status=0
+	for run in $(BENCH_RUNS); do
+	  args="$${run//%/ }"
+	  echo "== $$args"
+	  if ! $(BENCH_DIR)/Vlundy_btr_tb $$args +period_ns=52.083 | tee $(BENCH_DIR)/run.log | tail -3; then status=1; fi
+	  tail -1 $(BENCH_DIR)/run.log | grep -qx "BENCH PASS" || status=1
+	done
+	exit $$status
+
+unit:
+	status=0
+	for dir in tests/unit/*/; do
+	  echo "== $$dir"
+	  $(MAKE) -C $$dir || status=1
+	done
+	exit $$status
+
+# Own checks beside sign-off
+
+reset-xcheck:
+	scripts/reset_xcheck
+
+# Sign-off
+
+ci:
+	bash .ci/run
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/bench
+
+-include flow/flow.mk

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it, and a second plan review followed once the unit interfaces and behaviour were
+fixed. Each row below is one fault that a reviewer showed with a concrete case.
+R1 to R14 come from the plan review and S1 to S6 from the second plan review. No
+test or run has been made yet, so every row is marked planned, and the
+specification already carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four carriers start in one subframe. One demapper fills the buffers a
+       carrier at a time, and engine 1 waits for carriers 2 and 3, so the last
+       verdict comes about 4,560 cycles after the first dispatch at L = 1 and
+       11,800 at L = 3, against 2,000.
+     - high
+     - A subframe's candidates are dispatched once every due carrier has its
+       buffer complete, and each engine runs its 12 back to back (about 1,920
+       cycles). The demapper gets its own bound of 2,000 cycles a carrier.
+     - Workload run, ``blind_cycles`` at L = 1 and 3 with 64 ACS units, held by
+       the goal ``blind_cycles_at_64_acs`` (planned)
+   * - R2
+     - Any subframe. Nothing removed the PDCCH scrambling, so no candidate
+       passes the CC-RNTI CRC except by a false alarm.
+     - high
+     - The de-rate-matcher descrambles, with generator states for CCE 0, 4, 8
+       and 12 prepared by jump-ahead once per carrier and subframe.
+     - Model vectors with scrambling for every cell identity and slot used, and
+       a mutant that disables the descrambler (planned)
+   * - R3
+     - L = 2, RB 0. With frequency-first numbering every quadruplet after the
+       first lands at the wrong index, and nothing gave L.
+     - high
+     - REGs numbered time first, L from the PCFICH, interleaver sized from L,
+       demapping once symbol L - 1 is readable.
+     - Bench runs at L = 1, 2 and 3 (planned)
+   * - R4
+     - A burst from subframe 2 to 5 whose end is signalled in subframe 5. Only
+       the start subframe was decoded, so no END was issued.
+     - high
+     - Demapping and decoding in every subframe of a burst in progress, as well
+       as on a start.
+     - Bench run with a burst over several subframes (planned)
+   * - R5
+     - A cell with CRS ports 0 and 1 sends the PDCCH with SFBC, and combining on
+       the port-0 estimate alone leaves the port-1 term at signal power. A start
+       at symbol 7 needs the CRS of symbol 7.
+     - high
+     - TWO_CRS_PORTS in the configuration, estimates for both ports from the
+       first control symbol, SFBC combining across both antennas.
+     - Bench runs with one and two CRS ports and a symbol-7 start (planned)
+   * - R6
+     - ``core_rst_n`` pulsed mid-burst while a clock gate is closed. The gated
+       slot tags and tracker state see no edge, so a stale slot reads back
+       without error.
+     - high
+     - Every clock-gate enable is ORed with the domain's reset. Asynchronous
+       flops only in the reset synchronizer (DFFASRHQNx1, QN only).
+     - Reset runs that check gated state after release, and the four-state reset
+       simulation (planned)
+   * - R7
+     - An AHB access in the first cycle after ``ahb_hresetn`` rises got OKAY
+       while a release synchronizer still held the register file in reset.
+     - medium
+     - ``ahb_hresetn`` is used directly, since the fabric releases it
+       synchronously, and it is timed as an AHB input.
+     - Bench run with a write and a read in the first cycle after release
+       (planned)
+   * - R8
+     - An ``ahb_hresetn`` between APPLY and the acknowledge let the core capture
+       reset or torn values. After ``core_rst_n`` the core ran on reset values
+       until the next strobe.
+     - medium
+     - The held copy has no reset and changes only on APPLY, and no reset cuts a
+       handshake short. After its reset the core captures the held copy before
+       it raises ``re_ready``.
+     - Bench runs with each reset between APPLY and acknowledge, and with traffic
+       right after the core reset (planned)
+   * - R9
+     - A read of subframe 3, symbol 0 after subframe 4, symbol 0 had landed
+       matched on carrier and symbol only. A read looked up before an overwrite
+       reached its bank after the new beat. Both returned wrong data.
+     - medium
+     - ``rd_req_subframe`` added and the whole tag compared. The overwrite point
+       is the acceptance of ``re_first``, and ingress holds its first write until
+       earlier reads have passed.
+     - Bench runs with a stale read and a read racing an overwrite (planned)
+   * - R10
+     - The locked ceiling of 100,000 cells lets a netlist of far more than the
+       planned 50,000 pass the size check.
+     - high as raised
+     - None. The 50,000 of the requirements is an estimate, the ceiling only
+       stops runaway synthesis, and ``ACS_UNITS`` is set to come nearest 50,000.
+     - Cell count of the first synthesis in the run table and the README
+       (planned)
+   * - R11
+     - A hand-built trunk to the middle of the L leaves gated branches
+       unbalanced (84 ps) and its centre lies on a ring macro, against a port
+       window of 51 ps at three corners.
+     - medium
+     - The tree builder works from the clock-mux output with every gated net,
+       SRAM clock pins go on the register tree, and port registers sit on no
+       clock gate.
+     - Post-tree report of every port register against the mean at SS, TT and
+       FF, and the sign-off clock check (planned)
+   * - R12
+     - A 40 x 40 um engine region holds about 9,500 cells at 98% once scan is
+       in, before the tree and repair.
+     - medium
+     - About 52 x 52 um per engine, with the survivor SRAM beside it.
+     - Placement run, density of each engine region and ACS loop slack
+       (planned)
+   * - R13
+     - The read path has one spare cycle, not two, and only M6 runs west over
+       the ring, so 16 unmuxed return buses would take most of its tracks.
+     - medium
+     - Each column muxes its four banks at the output stage, so 512 return wires
+       cross in all. One spare cycle is stated.
+     - Workload run, ``read_latency`` from the farthest column, and global-route
+       congestion over the ring (planned)
+   * - R14
+     - VDD and VSS alternating on one 50 um array give each rail half the
+       bumps, so the 3% limit had no margin.
+     - medium
+     - VDD and VSS each on a 50 um lattice, offset by half a pitch, with 16 um
+       pads as source points. Two VDDA bumps over the PLL.
+     - Sign-off IR on the first routed database, and our own VDDA check at 2%
+       (planned)
+   * - S1
+     - The strobe of subframe s + 1 arrives before the last bursts of subframe s,
+       since bursts lag the air time. Those symbols were tagged s + 1, so reads
+       and jobs by tag missed them.
+     - high
+     - Each carrier latches the subframe number at its symbol-0 burst and tags
+       symbols 0 to 13 with it.
+     - Bench run with strobes inside the previous subframe's bursts, reading back
+       by tag (planned)
+   * - S2
+     - One enabled carrier whose control symbols never arrive held the
+       subframe's dispatch, so no carrier was decoded.
+     - high
+     - Jobs served in readiness order, jobs cut off at the next strobe, and
+       decoding closed at the strobe at the latest.
+     - Bench run with one enabled carrier silent while the others decode
+       (planned)
+   * - S3
+     - An APPLY during an open handshake rewrote the held copy while the core
+       captured it, giving a torn configuration.
+     - medium
+     - A second APPLY stays pending until the handshake closes, and the held
+       copy is frozen while it is open. The capture after a core reset is a
+       handshake too.
+     - Bench run with APPLY during an open handshake and two APPLYs while pending
+       (planned)
+   * - S4
+     - The held copy has no reset, so at power-up the core captured undefined
+       values, such as enabled carriers with random cell identities.
+     - high
+     - The held copy loads the reset configuration while both resets are
+       asserted, and power-up asserts both for at least 4 hclk cycles.
+     - Power-up sequence of every bench run, and the four-state reset simulation
+       (planned)
+   * - S5
+     - In scan capture both domains run from the test clock, so paths between
+       core and hclk are real single-clock paths, and no mode timed them.
+     - medium
+     - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, test clock on both
+       trees), timed by our own STA script at SS and FF, and kept on the pending
+       list until then.
+     - Capture-mode STA run at SS and FF (planned)
+   * - S6
+     - An asynchronous ``core_rst_n`` changed ``re_ready`` and the other handshake
+       outputs between core edges, where a neighbour can sample them mid-change.
+     - medium
+     - Both edges of ``core_rst_n`` are synchronized to the core while the PLL is
+       locked.
+     - Sign-off crossing check, and reset runs in mid-traffic (planned)
+
+The severities of S1 to S6 are our own grading of the failing cases.
