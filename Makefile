@@ -22,7 +22,7 @@ all: bench
 # RTL checks
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL_SIM_FILES) $(MODEL_FILES)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL_SIM_FILES) $(MODEL_FILES)
 
 # Reference model and vectors
 

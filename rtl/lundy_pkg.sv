@@ -53,20 +53,10 @@ package lundy_pkg;
     logic [2:0]  noise_shift;
   } cfg_t;
 
-  // Reset configuration
-  localparam carrier_cfg_t CARRIER_CFG_RESET = '{
-    enable: 1'b0,
-    two_crs_ports: 1'b0,
-    phich_ng: 2'd2,
-    cell_id: 9'd0
-  };
+  // Reset configuration: enable, two_crs_ports, phich_ng, cell_id
+  localparam carrier_cfg_t CARRIER_CFG_RESET = {1'b0, 1'b0, 2'd2, 9'd0};
 
-  localparam cfg_t CFG_RESET = '{
-    carrier: {CARRIERS{CARRIER_CFG_RESET}},
-    rnti: 16'hFFFC,
-    max_misses: 4'd10,
-    threshold: 8'd16,
-    noise_shift: 3'd3
-  };
+  // carrier, rnti, max_misses, threshold, noise_shift
+  localparam cfg_t CFG_RESET = {{CARRIERS{CARRIER_CFG_RESET}}, 16'hFFFC, 4'd10, 8'd16, 3'd3};
 
 endpackage

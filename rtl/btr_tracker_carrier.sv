@@ -1,0 +1,114 @@
+// Burst state of one carrier: IDLE, ACTIVE or ENDING.
+// In a cycle the blind decoder's result is taken first and the detection second, because a
+// result always concerns an earlier subframe than a detection that arrives with it.
+module btr_tracker_carrier (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  max_misses,
+
+  // Detection
+  input  logic        detect_valid,
+  input  logic [3:0]  detect_subframe,
+  input  logic [3:0]  detect_symbol,
+  input  logic        detect_start,
+
+  // Blind decoder result, decoded
+  input  logic        result_valid,
+  input  logic        result_next_subframe,
+  input  logic        result_this_subframe,
+  input  logic        result_continuing,
+  input  logic [3:0]  result_end_subframe,
+
+  output logic        busy,
+  output logic        start,
+  output logic        job,
+  output logic        result_end,
+  output logic        result_abort
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACTIVE,
+    ENDING
+  } state_t;
+
+  state_t     state;
+  logic [3:0] end_subframe;
+  logic [3:0] misses;
+
+  state_t     result_state;
+  logic [3:0] result_misses;
+  logic [3:0] kept_end_subframe;
+  state_t     next_state;
+  logic [3:0] next_misses;
+  logic [3:0] miss_count;
+
+  assign miss_count = misses == 4'd15 ? misses : misses + 4'd1;
+
+  // Result
+  always_comb begin
+    result_state = state;
+    result_misses = misses;
+    kept_end_subframe = end_subframe;
+    result_end = 1'b0;
+    result_abort = 1'b0;
+    if (result_valid && state == ACTIVE) begin
+      if (result_next_subframe || result_this_subframe) begin
+        result_end = 1'b1;
+        result_state = ENDING;
+        kept_end_subframe = result_end_subframe;
+      end else if (result_continuing) begin
+        result_misses = 4'd0;
+      end else if (max_misses != 4'd0 && miss_count >= max_misses) begin
+        result_abort = 1'b1;
+        result_state = IDLE;
+      end else begin
+        result_misses = miss_count;
+      end
+    end
+  end
+
+  // Detection
+  always_comb begin
+    next_state = result_state;
+    next_misses = result_misses;
+    start = 1'b0;
+    job = 1'b0;
+    if (detect_valid && detect_symbol == 4'd0) begin
+      if (result_state == ENDING && detect_subframe != kept_end_subframe) begin
+        next_state = IDLE;
+      end
+      if (next_state == IDLE && detect_start) begin
+        start = 1'b1;
+        job = 1'b1;
+      end else if (next_state == ACTIVE) begin
+        job = 1'b1;
+      end
+    end else if (detect_valid && detect_symbol == 4'd7) begin
+      if (result_state == IDLE && detect_start) begin
+        start = 1'b1;
+        job = 1'b1;
+      end
+    end
+    if (start) begin
+      next_state = ACTIVE;
+      next_misses = 4'd0;
+    end
+  end
+
+  // State
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      end_subframe <= '0;
+      misses <= '0;
+    end else begin
+      state <= next_state;
+      end_subframe <= kept_end_subframe;
+      misses <= next_misses;
+    end
+  end
+
+  assign busy = state != IDLE;
+
+endmodule
