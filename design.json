@@ -100,7 +100,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=ahb",
+      "+test=noise",
+      "+test=symbol7",
+      "+test=multi",
+      "+test=config",
+      "+test=bursts"
     ]
   },
   "spec": "doc/interface.rst",

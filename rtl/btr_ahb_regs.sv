@@ -31,6 +31,7 @@ module btr_ahb_regs
 
   // Core side
   input  logic        core_rst_n,
+  input  logic        core_port_rst_n,
   output logic        cfg_req,
   input  logic        cfg_ack,
   input  logic        need_config,
@@ -84,7 +85,18 @@ module btr_ahb_regs
     .data_out (core_running_sync)
   );
 
-  assign both_reset = ~hresetn & ~core_running_sync;
+  // Power-up is judged from the two reset ports, so that it does not rest on the asynchronous
+  // flops of the core reset synchronizer having acted before the core clock runs
+  logic core_port_running_sync;
+
+  btr_sync u_core_port_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .data_in  (core_port_rst_n),
+    .data_out (core_port_running_sync)
+  );
+
+  assign both_reset = ~hresetn & ~core_port_running_sync;
   assign clear_n = ~both_reset;
 
   btr_sync u_need_config_sync (
@@ -205,7 +217,7 @@ module btr_ahb_regs
   btr_handshake_send u_cfg_send (
     .clk     (hclk),
     .clear_n (clear_n),
-    .want    (apply_pending_q | need_config_sync),
+    .want    (apply_pending_q | (need_config_sync & core_running_sync)),
     .ack     (cfg_ack),
     .req     (cfg_req),
     .start   (cfg_start),

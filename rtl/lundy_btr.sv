@@ -152,6 +152,7 @@ module lundy_btr
     .pll_reset      (pll_reset),
     .pll_lock       (pll_lock),
     .core_rst_n     (rst_n),
+    .core_port_rst_n (core_rst_n),
     .cfg_req        (cfg_req),
     .cfg_ack        (cfg_ack),
     .need_config    (need_config),

@@ -116,6 +116,7 @@ module regs_tb;
     .pll_reset    (pll_reset),
     .pll_lock     (pll_lock),
     .core_rst_n   (rst_n),
+    .core_port_rst_n (core_rst_n_port),
     .cfg_req      (cfg_req),
     .cfg_ack      (cfg_ack),
     .need_config  (need_config),
