@@ -422,8 +422,11 @@ Each carrier with a job gets exactly one result per half.
 Tracker and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker acts on detector results and decoder results of each carrier in the
-order in which they arrive.
+The tracker acts on decoder results, detector results and frame strobes in the
+order in which they arrive. When they arrive in the same core cycle, the decoder
+result is taken first, the detector result second and the strobe last. A detector
+result that comes with a strobe belongs to a burst that was on air before that
+strobe, so it is handled as if the strobe had not yet come.
 
 .. list-table:: Detector results
    :header-rows: 1
@@ -462,11 +465,27 @@ order in which they arrive.
      - reserved or nothing
      - Misses + 1. When misses reach MAX_MISSES (not 0), ABORT(c, s) and idle.
 
-A result for a carrier that is not active is ignored. Descriptors go through a
-FIFO of 8 entries. A descriptor that finds it full is dropped and counted in
-``DESC_DROPS``, and the tracker state moves on as if it had been sent.
-Descriptors of one carrier leave in event order, and the order between carriers
-is free.
+A result for a carrier that is not active is ignored.
+
+An ending carrier with end subframe e goes back to idle at the frame strobe with
+``frame_sf_num`` = (e + 1) mod 10, which marks the start on air of the subframe
+after the last occupied one. Because the bursts lag the strobes, the detector then
+sees the carrier idle at the end of that subframe's symbol-0 burst and can flag a
+new start there. For example, a burst ended by (X, -) in subframe 4 frees its
+carrier at the strobe of subframe 5, and one ended by (-, Y) found in subframe 4
+(end subframe 5) frees it at the strobe of subframe 6. A strobe with any other
+number leaves the carrier ending. The symbol-0 rule in the first table still
+applies to an ending carrier whose strobe was missed.
+
+With the same-cycle order above, a symbol-7 result of the end subframe that comes
+with the freeing strobe starts nothing, and the carrier is idle after that cycle.
+A decoder result with (X, -) for subframe s that comes with the strobe of
+subframe s+1 gives END and leaves the carrier idle in the same cycle.
+
+Descriptors go through a FIFO of 8 entries. A descriptor that finds it full is
+dropped and counted in ``DESC_DROPS``, and the tracker state moves on as if it had
+been sent. Descriptors of one carrier leave in event order, and the order between
+carriers is free.
 
 
 Register file

@@ -54,7 +54,8 @@ class DescriptorQueue:
 
 class Tracker:
     """Transaction model. step() takes what arrives in one cycle: the result first, then the
-    detection, then the frame strobe; the RTL orders them the same way."""
+    detection, then the frame strobe; the RTL orders them the same way. A detection that comes
+    with a strobe belongs to a burst that went on air before that strobe, so it goes first."""
 
     def __init__(self, max_misses=10, enabled=(True,) * CARRIERS):
         self.max_misses = max_misses
@@ -139,6 +140,13 @@ class Tracker:
                 if job:
                     window["mask"].add(c)
 
+    def _release(self, subframe):
+        # The strobe of the subframe after the last occupied one ends the burst on air, so the
+        # detector sees the carrier idle when that subframe's symbol 0 lands.
+        for c in range(CARRIERS):
+            if self.state[c] == ENDING and subframe == (self.end_subframe[c] + 1) % SUBFRAMES:
+                self.state[c] = IDLE
+
     def _start(self, d):
         self._emit(Descriptor(START, d.carrier, d.subframe, d.symbol, 0, 0))
         self.starts[d.carrier] += 1
@@ -163,6 +171,7 @@ class Tracker:
         if detection is not None:
             self._detection(detection)
         if strobe is not None:
+            self._release(strobe)
             for half in range(2):
                 if self.windows[half] is not None:
                     self._close(half)
@@ -198,6 +207,19 @@ def _self_test():
     assert t.descriptors[-1] == Descriptor(START, 0, 4, 0, 0, 0)
     t.result(0, 4, 0, True, 12 << 11)
     assert t.descriptors[-1] == Descriptor(END, 0, 4, 6, 12, 12 << 11)
+    t.strobe(6)
+    assert t.state[0] == ENDING
+    t.strobe(5)
+    assert not t.busy(0)
+    t.result(3, 5, 0, True, 0)
+    t.detection(3, 5, 0, True)
+    t.result(3, 5, 0, True, 4 << 11)
+    t.strobe(6)
+    assert t.state[3] == ENDING and t.end_subframe[3] == 6
+    t.step(detection=Detection(3, 6, 7, True), strobe=7)
+    assert not t.busy(3) and t.descriptors[-1].kind == END
+    t.step(result=Result(3, 7, 0, True, 0), detection=Detection(3, 7, 0, True), strobe=8)
+    assert t.state[3] == ACTIVE and t.descriptors[-1] == Descriptor(START, 3, 7, 0, 0, 0)
     t.detection(1, 5, 7, True)
     assert t.descriptors[-1] == Descriptor(START, 1, 5, 7, 0, 0)
     t.result(1, 5, 1, False, 0)

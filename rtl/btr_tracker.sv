@@ -1,9 +1,8 @@
-// Burst tracker: per-carrier burst state driven by detections and decoded 1C results.
-// Inputs are registered, the carrier state machines then give jobs, descriptors and events,
-// the result's descriptor ahead of the detection's, and the descriptors enter an eight-deep
-// queue behind the port registers. A descriptor that
-// finds eight already held is dropped. Close requests to the blind decoder come from two
-// windows per subframe, fed by the same detections one stage later.
+// Burst tracker: per-carrier burst state driven by detections, decoded 1C results and frame strobes.
+// Inputs are registered, then the carrier state machines give jobs, descriptors and events, the
+// result's descriptor ahead of the detection's. Descriptors enter an eight-deep queue behind the
+// port registers, and one that finds eight already held is dropped. Close requests to the blind
+// decoder come from two windows per subframe, fed by the same detections one stage later.
 module btr_tracker
   import lundy_pkg::*;
 (
@@ -78,6 +77,8 @@ module btr_tracker
   logic [3:0]  next_subframe;
   logic [3:0]  end_subframe;
   logic [3:0]  end_symbol;
+  logic        strobe_in_frame;
+  logic [3:0]  strobe_end_subframe;
 
   logic [CARRIERS-1:0] enabled;
   logic [CARRIERS-1:0] start;
@@ -170,6 +171,10 @@ module btr_tracker
     endcase
   end
 
+  // End subframe closed by this strobe (none for a number above 9)
+  assign strobe_in_frame = strobe && strobe_subframe < 4'(SUBFRAMES_PER_FRAME);
+  assign strobe_end_subframe = strobe_subframe == 4'd0 ? 4'(SUBFRAMES_PER_FRAME - 1) : strobe_subframe - 4'd1;
+
   // Carrier state machines
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : gen_carrier
     assign enabled[carrier] = cfg.carrier[carrier].enable;
@@ -187,6 +192,8 @@ module btr_tracker
       .result_this_subframe (result_this_subframe),
       .result_continuing    (result_continuing),
       .result_end_subframe  (end_subframe),
+      .strobe               (strobe_in_frame),
+      .strobe_end_subframe  (strobe_end_subframe),
       .busy                 (trk_busy[carrier]),
       .start                (start[carrier]),
       .job                  (job[carrier]),

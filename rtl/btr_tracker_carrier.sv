@@ -1,6 +1,8 @@
 // Burst state of one carrier: IDLE, ACTIVE or ENDING.
-// In a cycle the blind decoder's result is taken first and the detection second, because a
-// result always concerns an earlier subframe than a detection that arrives with it.
+// In a cycle the blind decoder's result is taken first, the detection second and the frame
+// strobe last. A result always concerns an earlier subframe than a detection that arrives with
+// it, and a detection that arrives with a strobe belongs to a burst that was on air before it.
+// An ENDING carrier goes back to IDLE at the strobe of the subframe after its end subframe.
 module btr_tracker_carrier (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +20,10 @@ module btr_tracker_carrier (
   input  logic        result_this_subframe,
   input  logic        result_continuing,
   input  logic [3:0]  result_end_subframe,
+
+  // Frame strobe, with the end subframe it closes
+  input  logic        strobe,
+  input  logic [3:0]  strobe_end_subframe,
 
   output logic        busy,
   output logic        start,
@@ -39,6 +45,7 @@ module btr_tracker_carrier (
   state_t     result_state;
   logic [3:0] result_misses;
   logic [3:0] kept_end_subframe;
+  state_t     detect_state;
   state_t     next_state;
   logic [3:0] next_misses;
   logic [3:0] miss_count;
@@ -70,18 +77,18 @@ module btr_tracker_carrier (
 
   // Detection
   always_comb begin
-    next_state = result_state;
+    detect_state = result_state;
     next_misses = result_misses;
     start = 1'b0;
     job = 1'b0;
     if (detect_valid && detect_symbol == 4'd0) begin
       if (result_state == ENDING && detect_subframe != kept_end_subframe) begin
-        next_state = IDLE;
+        detect_state = IDLE;
       end
-      if (next_state == IDLE && detect_start) begin
+      if (detect_state == IDLE && detect_start) begin
         start = 1'b1;
         job = 1'b1;
-      end else if (next_state == ACTIVE) begin
+      end else if (detect_state == ACTIVE) begin
         job = 1'b1;
       end
     end else if (detect_valid && detect_symbol == 4'd7) begin
@@ -91,8 +98,16 @@ module btr_tracker_carrier (
       end
     end
     if (start) begin
-      next_state = ACTIVE;
+      detect_state = ACTIVE;
       next_misses = 4'd0;
+    end
+  end
+
+  // Frame strobe
+  always_comb begin
+    next_state = detect_state;
+    if (strobe && detect_state == ENDING && kept_end_subframe == strobe_end_subframe) begin
+      next_state = IDLE;
     end
   end
 
