@@ -44,8 +44,10 @@ bench: $(BENCH_DIR)/Vlundy_btr_tb
 	for run in $(BENCH_RUNS); do
 	  args="$${run//%/ }"
 	  echo "== $$args"
-	  if ! $(BENCH_DIR)/Vlundy_btr_tb $$args +period_ns=52.083 | tee $(BENCH_DIR)/run.log | tail -3; then status=1; fi
-	  tail -1 $(BENCH_DIR)/run.log | grep -qx "BENCH PASS" || status=1
+	  if ! $(BENCH_DIR)/Vlundy_btr_tb $$args +period_ns=52.083 +verilator+quiet > $(BENCH_DIR)/run.log; then status=1; fi
+	  grep -E "^FIGURE|BENCH" $(BENCH_DIR)/run.log
+	  grep -qx "BENCH PASS" $(BENCH_DIR)/run.log || status=1
+	  ! grep -q "BENCH FAIL" $(BENCH_DIR)/run.log || status=1
 	done
 	exit $$status
 

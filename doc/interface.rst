@@ -356,18 +356,26 @@ Detector
 The detector works on the good symbol-0 and symbol-7 bursts of enabled carriers,
 from the uncompressed input values. It takes the 200 CRS of antenna port 0 at
 subcarriers k = 6m + (CELL_ID mod 6), m = 0 to 199 (3GPP TS 36.211, section
-6.10.1.2), descrambles them with the CRS sequence of section 6.10.1.1 (slot
-n_s = 2 x subframe for symbol 0 and 2 x subframe + 1 for symbol 7, l = 0, normal
-cyclic prefix), and sums the real part of h(m) conj h(m+1) over m and both
-antennas. The metric is clamped at 0, and its fixed-point widths are those of the
-reference model.
+6.10.1.2), on both receive antennas. Each I and Q value y is reduced to a sign and
+the magnitude min((z + 8) >> 4, 127), with z = y for y >= 0 and z = -y - 1 for
+y < 0, which gives q(m). The CRS sequence of section 6.10.1.1 (slot n_s =
+2 x subframe for symbol 0 and 2 x subframe + 1 for symbol 7, l = 0, normal cyclic
+prefix), s(m) = (1 - 2c(2m')) + j(1 - 2c(2m' + 1)) with m' = m + 10, is removed
+after the product. The detector forms C, the sum over both antennas and m = 0 to
+198 of q(m) conj q(m+1) r(m), where r(m) = conj s(m) s(m+1) / 2 is 1, j, -1 or -j.
+This is exactly half the sum of h(m) conj h(m+1) for the descrambled
+h(m) = q(m) conj s(m). The metric is \|Re C\| + \|Im C\| and needs 25 bits. It
+is never negative, and in noise alone its mean grows with the noise power.
 
-At the end of each such burst the carrier gets a result. The first result after
-the core reset, or after the carrier is enabled, only initialises the floor. After
-that the result is a start when the carrier is idle and
-metric x 4 > floor x THRESHOLD. A result with the carrier idle and no start
-updates the floor by floor += (metric - floor) >>> NOISE_SHIFT. ``NOISE_FLOOR[c]``
-shows the top 16 bits of the floor.
+At the end of each such burst the carrier gets a result. The floor F is kept in
+eighths of the metric, in 28 bits. The first result after the core reset, or
+after the carrier is enabled, sets F = 8 x metric. The next three results update
+the floor by F += (8 x metric - F) >>> NOISE_SHIFT whatever the tracker state, and
+none of these four is a start. From the fifth result on, the result is a start
+when the carrier is idle and metric x 32 > F x THRESHOLD, which is
+metric x 4 > floor x THRESHOLD for floor = F / 8. A later result with the carrier
+idle and no start updates the floor as above. ``NOISE_FLOOR[c]`` shows the top 16
+bits of F.
 
 Jobs and the demapper
 ~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +550,7 @@ value. Reserved bits read 0, and writes to them are ignored.
    * - 0x018
      - DETECT_CFG
      - RW, staging
-     - 0x0000_0310
+     - 0x0000_0318
      - [7:0] THRESHOLD, [10:8] NOISE_SHIFT
    * - 0x020 + 4c
      - CARRIER_CFG[c], c = 0 to 3
@@ -624,7 +632,7 @@ The unmapped words are 0x01C, 0x030 to 0x03C, and 0x0A0 to 0xFFC.
    * - MAX_MISSES
      - Decoder misses before ABORT, reset 10, 0 never aborts
    * - THRESHOLD
-     - Start threshold on metric over floor in units of 1/4, reset 16 (4.0)
+     - Start threshold on metric over floor in units of 1/4, reset 24 (6.0)
    * - NOISE_SHIFT
      - Shift of the floor filter, reset 3
    * - CELL_ID

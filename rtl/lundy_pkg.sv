@@ -2,7 +2,7 @@
 package lundy_pkg;
 
   // Blind decoder size
-  localparam int ACS_UNITS = 64;
+  localparam int ACS_UNITS = 16;
 
   // Air interface
   localparam int CARRIERS = 4;
@@ -57,6 +57,6 @@ package lundy_pkg;
   localparam carrier_cfg_t CARRIER_CFG_RESET = {1'b0, 1'b0, 2'd2, 9'd0};
 
   // carrier, rnti, max_misses, threshold, noise_shift
-  localparam cfg_t CFG_RESET = {{CARRIERS{CARRIER_CFG_RESET}}, 16'hFFFC, 4'd10, 8'd16, 3'd3};
+  localparam cfg_t CFG_RESET = {{CARRIERS{CARRIER_CFG_RESET}}, 16'hFFFC, 4'd10, 8'd24, 3'd3};
 
 endpackage

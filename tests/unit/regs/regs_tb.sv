@@ -660,7 +660,7 @@ module regs_tb;
     expect_read(ADDR_STATUS, 32'h0000_0007, test_name);
     expect_read(ADDR_PLL_CTRL, 32'd0, test_name);
     expect_read(ADDR_TRACK_CFG, 32'h000A_FFFC, test_name);
-    expect_read(ADDR_DETECT_CFG, 32'h0000_0310, test_name);
+    expect_read(ADDR_DETECT_CFG, 32'h0000_0318, test_name);
     for (int c = 0; c < CARRIERS; c++) begin
       expect_read(ADDR_CARRIER_CFG + 12'(4 * c), 32'h0000_4000, test_name);
     end

@@ -1,0 +1,249 @@
+"""Start detector: CRS correlation of symbols 0 and 7, noise floor and start rule."""
+
+import sys
+
+import lte
+
+# Fixed point
+#   q       I and Q of the port-0 CRS RE of each antenna in sign and magnitude: z = y for y >= 0 and
+#           z = -y - 1 (the ones' complement) for y < 0, magnitude min((z + 8) >> 4, 127)
+#   r(m)    conj(s(m)) s(m+1) / 2, one of 1, j, -1, -j, with s = (1 - 2 c(2m')) + j (1 - 2 c(2m' + 1))
+#   C       sum over both antennas and m = 0..198 of q(m) conj(q(m+1)) r(m), exact in 25-bit parts
+#   metric  |Re C| + |Im C|, 25 bits unsigned
+#   floor   28 bits unsigned in units of 1/8 of the metric; noise_floor shows floor >> 12
+MAGNITUDE_SHIFT = 4
+MAGNITUDE_MAX = 127
+PART_BITS = 25
+METRIC_BITS = 25
+FLOOR_FRACTION = 3
+FLOOR_BITS = METRIC_BITS + FLOOR_FRACTION
+FLOOR_OUTPUT_SHIFT = FLOOR_BITS - 16
+WARM_UP = 4
+
+# x2 register of the Gold sequence starts at c(1600 + 20), the first CRS of a 100-RB carrier
+X2_JUMP = lte.GOLD_OFFSET + 2 * (lte.MAX_RB - lte.CARRIER_RB)
+C_INIT_BITS = 28
+
+
+def crs_beats(cell_id):
+    # (beat, re) of CRS m = 0..199 of port 0 in symbol 0 of a slot
+    return [(k // 4, k % 4) for k in lte.crs_subcarriers(0, 0, cell_id)]
+
+
+def raw_value(raw, antenna, re, part):
+    word = (raw >> (24 * (4 * antenna + re) + 12 * part)) & 0xFFF
+    return word - 0x1000 if word & 0x800 else word
+
+
+def quantize(value):
+    magnitude = min(((~value if value < 0 else value) + (1 << (MAGNITUDE_SHIFT - 1))) >> MAGNITUDE_SHIFT,
+                    MAGNITUDE_MAX)
+    return -magnitude if value < 0 else magnitude
+
+
+def rotation(previous_bits, bits):
+    # conj(s(m)) s(m+1) / 2 as (real, imaginary)
+    s_i = 1 - 2 * previous_bits[0]
+    s_q = 1 - 2 * previous_bits[1]
+    t_i = 1 - 2 * bits[0]
+    t_q = 1 - 2 * bits[1]
+    return ((s_i * t_i + s_q * t_q) // 2, (s_i * t_q - s_q * t_i) // 2)
+
+
+def slot_number(subframe, symbol):
+    return 2 * subframe + (1 if symbol == 7 else 0)
+
+
+def burst_correlation(raws, subframe, symbol, cell_id):
+    # raws: the 300 uncompressed beats of a symbol-0 or symbol-7 burst
+    sequence = lte.crs_symbols(slot_number(subframe, symbol), 0, cell_id)
+    previous = None
+    total_i = 0
+    total_q = 0
+    for m, (beat, re) in enumerate(crs_beats(cell_id)):
+        current = [(quantize(raw_value(raws[beat], a, re, 0)), quantize(raw_value(raws[beat], a, re, 1)))
+                   for a in range(2)]
+        if previous is not None:
+            pair_i = 0
+            pair_q = 0
+            for a in range(2):
+                pair_i += previous[a][0] * current[a][0] + previous[a][1] * current[a][1]
+                pair_q += previous[a][1] * current[a][0] - previous[a][0] * current[a][1]
+            r_i, r_q = rotation(sequence[m - 1], sequence[m])
+            total_i += pair_i * r_i - pair_q * r_q
+            total_q += pair_i * r_q + pair_q * r_i
+        previous = current
+    return total_i, total_q
+
+
+def burst_metric(raws, subframe, symbol, cell_id):
+    total_i, total_q = burst_correlation(raws, subframe, symbol, cell_id)
+    return abs(total_i) + abs(total_q)
+
+
+class CarrierDetector:
+    """Noise floor and start rule of one carrier."""
+
+    def __init__(self):
+        self.floor = 0
+        self.results = 0
+
+    def disable(self):
+        self.results = 0
+
+    def result(self, metric, busy, threshold, noise_shift):
+        scaled = metric << FLOOR_FRACTION
+        start = False
+        if self.results == 0:
+            self.floor = scaled
+        elif self.results < WARM_UP:
+            self.floor += (scaled - self.floor) >> noise_shift
+        else:
+            start = not busy and (metric << (2 + FLOOR_FRACTION)) > self.floor * threshold
+            if not busy and not start:
+                self.floor += (scaled - self.floor) >> noise_shift
+        self.results = min(self.results + 1, WARM_UP)
+        return start
+
+    def noise_floor(self):
+        return self.floor >> FLOOR_OUTPUT_SHIFT
+
+
+def jump_rows():
+    # Row j: the c_init bits whose parity gives x2(X2_JUMP + j)
+    columns = []
+    for i in range(C_INIT_BITS):
+        state = [(1 if j == i else 0) for j in range(31)]
+        for _ in range(X2_JUMP):
+            state = state[1:] + [state[0] ^ state[1] ^ state[2] ^ state[3]]
+        columns.append(state)
+    return [sum(columns[i][j] << i for i in range(C_INIT_BITS)) for j in range(31)]
+
+
+def x1_start():
+    state = [1] + [0] * 30
+    for _ in range(X2_JUMP):
+        state = state[1:] + [state[0] ^ state[3]]
+    return sum(bit << j for j, bit in enumerate(state))
+
+
+def x1_bits():
+    # x1 part of (c(2m'), c(2m' + 1)) for CRS m, the same for every carrier
+    state = [(x1_start() >> j) & 1 for j in range(31)]
+    table = []
+    for _ in range(lte.CRS_PER_SYMBOL):
+        table.append(state[0] | state[1] << 1)
+        for _ in range(2):
+            state = state[1:] + [state[0] ^ state[3]]
+    return table
+
+
+def emit_jump(path):
+    lines = ["// Generated by model/detect.py --emit-jump from TS 36.211 section 7.2; do not edit",
+             "module btr_detect_jump (",
+             "  input  logic [%d:0] c_init," % (C_INIT_BITS - 1),
+             "  input  logic [7:0]  crs_index,",
+             "  output logic [1:0]  x1_bits,",
+             "  output logic [30:0] x2_state",
+             ");",
+             "",
+             "  // x2 advanced by %d steps" % X2_JUMP]
+    for j, row in enumerate(jump_rows()):
+        lines.append("  assign x2_state[%d] = ^(c_init & %d'h%07x);" % (j, C_INIT_BITS, row))
+    lines += ["",
+              "  // x1 advanced by %d + 2 crs_index steps" % X2_JUMP,
+              "  always_comb begin",
+              "    case (crs_index)"]
+    for m, bits in enumerate(x1_bits()):
+        lines.append("      8'd%d: x1_bits = 2'd%d;" % (m, bits))
+    lines += ["      default: x1_bits = 2'd0;",
+              "    endcase",
+              "  end",
+              "",
+              "endmodule",
+              ""]
+    with open(path, "w") as f:
+        f.write("\n".join(lines))
+
+
+def _self_test():
+    # Jump-ahead rows against the Gold sequence
+    rows = jump_rows()
+    x1 = x1_start()
+    for c_init in (lte.crs_c_init(0, 0, 0), lte.crs_c_init(19, 0, 503), lte.crs_c_init(7, 0, 77)):
+        assert c_init < (1 << C_INIT_BITS)
+        x2 = sum((bin(c_init & row).count("1") & 1) << j for j, row in enumerate(rows))
+        c = lte.gold(c_init, 20 + 31)
+        assert all(c[20 + j] == ((x1 >> j) ^ (x2 >> j)) & 1 for j in range(31))
+
+    # x1 table with a stepped x2 against the CRS sequence
+    table = x1_bits()
+    for ns, cell_id in ((0, 0), (13, 311), (19, 503)):
+        x2 = [(bin(lte.crs_c_init(ns, 0, cell_id) & row).count("1") & 1) for row in rows]
+        for m, (bit_i, bit_q) in enumerate(lte.crs_symbols(ns, 0, cell_id)):
+            assert (table[m] ^ (x2[0] | x2[1] << 1)) == (bit_i | bit_q << 1), (ns, cell_id, m)
+            for _ in range(2):
+                x2 = x2[1:] + [x2[0] ^ x2[1] ^ x2[2] ^ x2[3]]
+
+    # CRS: one per beat at most, two in every three beats
+    for cell_id in range(6):
+        beats = [b for b, _ in crs_beats(cell_id)]
+        assert len(set(beats)) == 200 and max(beats) < 300
+
+    # Quantizer is odd about -1/2 and saturates symmetrically
+    assert [quantize(v) for v in (-2048, -9, -8, -1, 0, 7, 8, 2039, 2047)] == [-127, -1, 0, 0, 0, 0, 1, 127, 127]
+    assert all(quantize(-1 - v) == -quantize(v) for v in range(-2048, 2048))
+
+    # Rotation agrees with the complex product
+    for bits in range(16):
+        previous_bits = (bits & 1, bits >> 1 & 1)
+        current_bits = (bits >> 2 & 1, bits >> 3 & 1)
+        s = complex(1 - 2 * previous_bits[0], 1 - 2 * previous_bits[1])
+        t = complex(1 - 2 * current_bits[0], 1 - 2 * current_bits[1])
+        assert complex(*rotation(previous_bits, current_bits)) == s.conjugate() * t / 2
+
+    # Full scale fits the parts and the metric
+    pair_bound = 2 * 2 * MAGNITUDE_MAX * MAGNITUDE_MAX
+    assert 199 * pair_bound < (1 << (PART_BITS - 1))
+    assert 2 * 199 * pair_bound < (1 << METRIC_BITS)
+
+    # Flat channel: C real and near 199 x 2 x 2 x 25^2
+    import random
+    rng = random.Random(3)
+    cell_id = 211
+    sequence = lte.crs_symbols(slot_number(4, 7), 0, cell_id)
+    raws = [0] * 300
+    for m, (beat, re) in enumerate(crs_beats(cell_id)):
+        bit_i, bit_q = sequence[m]
+        for a in range(2):
+            i = 400 * (1 - 2 * bit_i) + rng.randint(-8, 8)
+            q = 400 * (1 - 2 * bit_q) + rng.randint(-8, 8)
+            raws[beat] |= ((q & 0xFFF) << 12 | (i & 0xFFF)) << (24 * (4 * a + re))
+    total_i, total_q = burst_correlation(raws, 4, 7, cell_id)
+    assert 199 * 4 * 24 * 24 < total_i <= 199 * 4 * 26 * 26 and abs(total_q) < total_i // 20, (total_i, total_q)
+
+    # Warm-up, start rule and floor
+    detector = CarrierDetector()
+    assert not detector.result(1000, False, 16, 3)
+    assert detector.floor == 8000
+    assert not detector.result(9000, False, 16, 3)
+    assert detector.floor == 8000 + (64000 >> 3)
+    assert not detector.result(9000, True, 16, 3)
+    assert not detector.result(1, False, 16, 3)
+    floor = detector.floor
+    assert detector.result(floor // 2 + 1, False, 16, 3)
+    assert detector.floor == floor
+    assert not detector.result(floor // 2, False, 16, 3)
+    assert detector.floor == floor + ((floor * 4 - floor) >> 3)
+    assert not detector.result(10 ** 6, True, 16, 3)
+    detector.disable()
+    assert not detector.result(5, False, 16, 3)
+    assert detector.floor == 40
+    print("detect self test passed")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 3 and sys.argv[1] == "--emit-jump":
+        emit_jump(sys.argv[2])
+    else:
+        _self_test()
