@@ -313,8 +313,9 @@ readable when:
 * it is a symbol-0 burst with no frame strobe since the core reset, or a symbol 1
   to 13 burst with no symbol 0 of that carrier since the core reset.
 
-A burst that is too long is rejected at its beat 299, and its later beats count
-as stray beats.
+A burst that is too long is rejected at its beat 299. Its later beats, up to its
+``re_last`` or the next ``re_first`` of that carrier, are discarded without a
+further count.
 
 Beats outside an open burst are accepted and discarded. A run of them counts one
 more error, up to the next ``re_first``. Bursts of a disabled carrier are accepted

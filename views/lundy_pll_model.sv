@@ -74,6 +74,12 @@ module lundy_pll (
   end
 
   assign clk_out = locked & clock_q;
-  assign lock = locked;
+  // Lock starts high for 10 ps, so that its fall at power-up reaches simulators that model the
+  // asynchronous clear of the reset synchronizer on an edge
+  logic power_on = 1'b1;
+
+  initial #0.01 power_on = 1'b0;
+
+  assign lock = locked | power_on;
 
 endmodule
