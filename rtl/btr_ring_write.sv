@@ -160,7 +160,13 @@ module btr_ring_write
     end else if (take && beat_first) begin
       assembly[beat_carrier] <= 96'(beat_exponent);
     end else if (take) begin
-      assembly[beat_carrier][6 * position +: 6] <= beat_exponent;
+      // Decode the position to constant fields. A variable part-select here comes back from
+      // Yosys as a shift with a negative base, which Verilator reads as zero.
+      for (int field = 0; field < POSITIONS; field++) begin
+        if (position == 4'(field)) begin
+          assembly[beat_carrier][6 * field +: 6] <= beat_exponent;
+        end
+      end
     end
   end
 

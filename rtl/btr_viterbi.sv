@@ -304,9 +304,13 @@ module btr_viterbi #(
     write_decision <= decision;
   end
 
+  // Decode the group to constant fields. A variable part-select here comes back from
+  // Yosys as a shift with a negative base, which Verilator reads as zero.
   always_comb begin
     write_mask = '0;
-    write_mask[ACS_UNITS * write_group +: ACS_UNITS] = '1;
+    for (int field = 0; field < GROUPS; field++) begin
+      write_mask[ACS_UNITS * field +: ACS_UNITS] = {ACS_UNITS{write_group == GROUP_BITS'(field)}};
+    end
   end
 
   btr_ram_tp_128x64 u_survivor (
