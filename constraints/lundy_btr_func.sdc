@@ -1,0 +1,115 @@
+# Functional mode of lundy_btr (ps, fF)
+
+# Core clock
+set core_period 1017.25
+
+# The PLL output is the true source of the core clock, so the clock is created on that pin.
+# The PLL reference stops there and never reaches a register.
+create_clock -name core -period $core_period [get_pins u_pll/clk_out]
+
+# The forwarded copy leaves through the core clock mux
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -master_clock core \
+  -divide_by 1 [get_ports core_clk_out]
+
+# Bus clock
+set hclk_period 2500
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+# PLL reference
+create_clock -name ref -period 52083 [get_ports pll_ref_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Functional mode selects the PLL and hclk on the clock muxes and closes the scan path.
+# The flow leaves scan_en free (LUNDY_SCAN_EN_FREE) so that shift paths get hold repair at the core clock.
+set_case_analysis 0 [get_ports test_mode]
+# Shift paths are timed in the shift mode, so scan_en is held at 0
+if {![info exists ::env(LUNDY_SCAN_EN_FREE)] || !$::env(LUNDY_SCAN_EN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] lundy_btr_ports.sdc]
+
+# RE ingress
+set core_outside [at_mean_arrival core]
+set re_budget [expr {ceil(0.40 * $core_period)}]
+set re_inputs [get_ports -filter "direction == input" re_*]
+set re_outputs [get_ports -filter "direction == output" re_*]
+set_input_delay {*}$core_outside -max $re_budget $re_inputs
+set_input_delay {*}$core_outside -min 0 $re_inputs
+set_output_delay {*}$core_outside -max $re_budget $re_outputs
+set_output_delay {*}$core_outside -min 0 $re_outputs
+
+# Read port and descriptors
+set rd_budget [expr {ceil(0.50 * $core_period)}]
+set rd_inputs [get_ports -filter "direction == input" {rd_* desc_*}]
+set rd_outputs [get_ports -filter "direction == output" {rd_* desc_*}]
+set_input_delay {*}$core_outside -max $rd_budget $rd_inputs
+set_input_delay {*}$core_outside -min 0 $rd_inputs
+set_output_delay {*}$core_outside -max $rd_budget $rd_outputs
+set_output_delay {*}$core_outside -min 0 $rd_outputs
+
+# Frame strobes
+set frame_budget [expr {ceil(0.45 * $core_period)}]
+set_input_delay {*}$core_outside -max $frame_budget [get_ports frame_*]
+set_input_delay {*}$core_outside -min 0 [get_ports frame_*]
+
+# AHB-Lite, including the synchronously released ahb_hresetn
+set hclk_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$hclk_outside -max 1250 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 1250 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+
+# Core reset
+# core_rst_n is asynchronous and only reaches the first stage of the core reset synchronizer here.
+# Its path is bounded to one core period so that the synchronizer sees a clean edge; hold has no meaning.
+set_input_delay -clock core 0 [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# No hold check on the asynchronous reset
+set_false_path -hold -from [get_ports core_rst_n]
+
+# PLL lock
+# lock rises an unmodelled time after the PLL leaves reset and feeds synchronizers in both domains.
+# Its arrival comes from the hclk register PLL_CTRL.RESET through the model's reset arc, so the path is
+# bounded to one core period whatever the clocks. Hold stays: within hclk it is met by the arc itself,
+# and into core the crossing below drops it.
+set_max_delay $core_period -ignore_clock_latency -through [get_pins u_pll/lock]
+
+# Crossings between core and hclk
+# Every path between the two clocks ends on a btr_sync first stage, on a register that captures a held copy
+# after a synchronized request (configuration into core, snapshot into hclk), or on the asynchronous
+# pins of the core reset synchronizer. The endpoints are found by query. Each crossing is bounded to one
+# core period and has no hold check, because the synchronizers and the handshakes absorb the skew.
+proc crossing_endpoints {from to} {
+  set endpoints {}
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  return [lsort -unique $endpoints]
+}
+
+foreach {from to} {hclk core core hclk} {
+  set endpoints [crossing_endpoints $from $to]
+  if {[llength $endpoints]} {
+    # Crossing from $from into $to, bounded
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to $endpoints
+    # No hold check on the crossing
+    set_false_path -hold -from [get_clocks $from] -to $endpoints
+  }
+}
+
+# Scan ports
+# With scan_en at 0 the scan ports carry no data, and their budgets hold in shift mode. Here they are
+# clocked by core and bounded to one core period, which keeps the chain ends near their pins.
+set_input_delay -clock core 0 [get_ports scan_in*]
+set_output_delay -clock core 0 [get_ports scan_out*]
+# Bound on the idle scan inputs
+set_max_delay $core_period -from [get_ports scan_in*]
+# Bound on the idle scan outputs
+set_max_delay $core_period -to [get_ports scan_out*]

@@ -1,0 +1,72 @@
+# Place and route with ORFS: make synth, floorplan, place, cts, grt, route, finish
+
+export FLOW_CONFIG := $(abspath flow/config.mk)
+export FLOW_WORK := $(abspath build/flow)
+export FLOW_CORES := 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis must not pick it.
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export FLOW_OVERRIDES
+
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lundy_btr/base
+
+# Inputs of each stage, by content; a stage also reruns when the one before it did
+NETLIST_INPUTS := design.json $(RTL_FILES) flow/config.mk flow/stage.sh flow/stages/synth.mk views/lundy_pll_ss.lib
+SYNTH_INPUTS := flow/flow.sdc flow/layer_rc.tcl $(wildcard constraints/*.sdc) views/lundy_pll_ff.lib
+FLOORPLAN_INPUTS := flow/stages/floorplan.mk views/lundy_pll.lef flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/pdn.tcl flow/pdn_pll.tcl
+PLACE_INPUTS := flow/stages/place.mk flow/scan_stitch.tcl
+CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+FINISH_INPUTS := flow/stages/finish.mk flow/final_report_pre.tcl
+
+.PHONY: netlist synth floorplan place cts grt route finish
+
+# Yosys, then the database with its constraints, so that an SDC change does not synthesize again
+netlist:
+	flow/stage.sh netlist "" $(NETLIST_INPUTS) -- do-yosys-canonicalize do-yosys
+
+synth: netlist
+	flow/stage.sh synth netlist $(SYNTH_INPUTS) -- do-1_synth
+
+floorplan: synth
+	flow/stage.sh floorplan synth $(FLOORPLAN_INPUTS) -- do-floorplan
+
+place: floorplan
+	flow/stage.sh place floorplan $(PLACE_INPUTS) -- do-place
+
+cts: place
+	flow/stage.sh cts place $(CTS_INPUTS) -- do-cts
+
+grt: cts
+	flow/stage.sh grt cts -- do-5_1_grt
+
+route: grt
+	flow/stage.sh route grt -- do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	flow/stage.sh finish route $(FINISH_INPUTS) -- do-finish do-gds
+
+# Floorplan and scan targets of the placed design, in both modes
+CHECK_FLOORPLAN := CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-broken
+
+check-floorplan:
+	set -e
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=constraints/lundy_btr_func.sdc $(CHECK_FLOORPLAN)
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=constraints/lundy_btr_shift.sdc $(CHECK_FLOORPLAN)
+
+# The check must fail on the broken case, and for the planted faults
+check-floorplan-broken:
+	set -e
+	BROKEN_INPUT=$(FLOW_RESULTS)/3_place.odb BROKEN_OUTPUT=$(FLOW_WORK)/broken_place.odb \
+	  openroad -no_init -exit tests/cases/floorplan_broken.tcl
+	if CHECK_ODB=$(FLOW_WORK)/broken_place.odb CHECK_SDC=constraints/lundy_btr_func.sdc $(CHECK_FLOORPLAN) \
+	    > $(FLOW_WORK)/broken_check.log 2>&1; then
+	  echo "check_floorplan passed a broken floorplan"
+	  exit 1
+	fi
+	grep -q "is R90; only R0 and MY" $(FLOW_WORK)/broken_check.log
+	grep -q "lies in the PLL keep-out" $(FLOW_WORK)/broken_check.log
+	echo "check_floorplan failed the broken floorplan as it should"
