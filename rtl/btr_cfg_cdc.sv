@@ -12,6 +12,8 @@ module btr_cfg_cdc
   // Active configuration
   output cfg_t        cfg,
   output logic        cfg_valid,
+  output logic        cfg_load,
+  output logic [3:0]  cfg_load_enables,
   input  logic        sf_start,
 
   // Register file side
@@ -91,6 +93,13 @@ module btr_cfg_cdc
   end
 
   assign need_config = need_q;
+
+  // Load strobe and next carrier enables, for copies of the enables kept beside their users
+  assign cfg_load = take_pending;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_load_enable
+    assign cfg_load_enables[c] = pending_cfg_q.carrier[c].enable;
+  end
 
   // Event counters
   logic [COUNTERS-1:0]       event_pulse;

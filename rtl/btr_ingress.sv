@@ -10,6 +10,8 @@ module btr_ingress
   input  logic         rst_n,
   input  cfg_t         cfg,
   input  logic         cfg_valid,
+  input  logic         cfg_load,
+  input  logic [3:0]   cfg_load_enables,
   input  logic         re_valid,
   output logic         re_ready,
   input  logic [191:0] re_data,
@@ -141,10 +143,18 @@ module btr_ingress
 
   assign accept = port_valid && port_ready;
   assign carrier = port_carrier;
+  // A copy of the carrier enables, loaded in the same cycle as the configuration register, so that
+  // it can sit beside the claim logic: the claim feeds the ring's write-ready path in the same cycle.
   logic [3:0] enables;
 
-  for (genvar c = 0; c < CARRIERS; c++) begin : g_enable
-    assign enables[c] = cfg.carrier[c].enable;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        enables[c] <= CFG_RESET.carrier[c].enable;
+      end
+    end else if (cfg_load) begin
+      enables <= cfg_load_enables;
+    end
   end
 
   assign enabled = enables[carrier];

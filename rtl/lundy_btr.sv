@@ -110,6 +110,8 @@ module lundy_btr
   // Configuration and status
   cfg_t        cfg;
   logic        cfg_valid;
+  logic        cfg_load;
+  logic [3:0]  cfg_load_enables;
   logic [3:0]  ev_start;
   logic [3:0]  ev_end;
   logic [3:0]  ev_abort;
@@ -168,6 +170,8 @@ module lundy_btr
     .rst_n            (rst_n),
     .cfg              (cfg),
     .cfg_valid        (cfg_valid),
+    .cfg_load         (cfg_load),
+    .cfg_load_enables (cfg_load_enables),
     .sf_start         (sf_start),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
@@ -211,6 +215,8 @@ module lundy_btr
     .rst_n          (rst_n),
     .cfg            (cfg),
     .cfg_valid      (cfg_valid),
+    .cfg_load       (cfg_load),
+    .cfg_load_enables (cfg_load_enables),
     .re_valid       (re_valid),
     .re_ready       (re_ready),
     .re_data        (re_data),

@@ -135,6 +135,8 @@ module xcheck_units_top (
     .rst_n            (rst_n),
     .cfg              (cfg),
     .cfg_valid        (cfg_valid),
+    .cfg_load         (),
+    .cfg_load_enables (),
     .sf_start         (frame_sf_start),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),

@@ -10,6 +10,13 @@ module ingress_tb;
   logic rst_n = 1'b0;
   cfg_t cfg;
   logic cfg_valid = 1'b0;
+  logic cfg_load = 1'b1;
+  logic [3:0] cfg_load_enables;
+
+  // Enable copy follows the configuration every cycle
+  for (genvar c = 0; c < 4; c++) begin : g_load_enable
+    assign cfg_load_enables[c] = cfg.carrier[c].enable;
+  end
   logic re_valid = 1'b0;
   logic re_ready;
   logic [191:0] re_data = '0;

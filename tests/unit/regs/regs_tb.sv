@@ -132,6 +132,8 @@ module regs_tb;
     .rst_n            (rst_n),
     .cfg              (cfg),
     .cfg_valid        (cfg_valid),
+    .cfg_load         (),
+    .cfg_load_enables (),
     .sf_start         (sf_start),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
