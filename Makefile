@@ -15,7 +15,7 @@ MODEL_FILES := views/fakeram_256x128_model.sv views/fakeram7_256x32_model.sv vie
                views/lundy_pll_model.sv views/asap7_cells_model.sv
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: all lint vectors bench unit ci signoff early check-floorplan reset-xcheck scan-shift clean
+.PHONY: all test lint vectors bench unit ci signoff reset-xcheck clean
 
 all: bench
 
@@ -65,6 +65,9 @@ reset-xcheck:
 	scripts/reset_xcheck
 
 # Sign-off
+
+test:
+	scripts/run_tests
 
 ci:
 	bash .ci/run

@@ -4,9 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it, and a second plan review followed once the unit interfaces and behaviour were
 fixed. Each row below is one fault that a reviewer showed with a concrete case.
-R1 to R14 come from the plan review and S1 to S6 from the second plan review. No
-test or run has been made yet, so every row is marked planned, and the
-specification already carries each fix.
+R1 to R14 come from the plan review and S1 to S6 from the second plan review. Rows
+whose run has not been made yet say so.
 
 .. list-table::
    :header-rows: 1
@@ -26,30 +25,31 @@ specification already carries each fix.
      - A subframe's candidates are dispatched once every due carrier has its
        buffer complete, and each engine runs its 12 back to back (about 1,920
        cycles). The demapper gets its own bound of 2,000 cycles a carrier.
-     - Workload run, ``blind_cycles`` at L = 1 and 3 with 64 ACS units, held by
-       the goal ``blind_cycles_at_64_acs`` (planned)
+     - Workload run: 4,621 cycles for 24 candidates at 16 ACS units, 1,155
+       scaled to 64. The goal ``blind_cycles_at_64_acs`` is judged only by a
+       whole sign-off run, not yet made
    * - R2
      - Any subframe. Nothing removed the PDCCH scrambling, so no candidate
        passes the CC-RNTI CRC except by a false alarm.
      - high
      - The de-rate-matcher descrambles, with generator states for CCE 0, 4, 8
        and 12 prepared by jump-ahead once per carrier and subframe.
-     - Model vectors with scrambling for every cell identity and slot used, and
-       a mutant that disables the descrambler (planned)
+     - Every bench run decodes scrambled vectors of the model. A mutant with
+       one descrambler bit stuck at 0 survived the bench, so this row is open
    * - R3
      - L = 2, RB 0. With frequency-first numbering every quadruplet after the
        first lands at the wrong index, and nothing gave L.
      - high
      - REGs numbered time first, L from the PCFICH, interleaver sized from L,
        demapping once symbol L - 1 is readable.
-     - Bench runs at L = 1, 2 and 3 (planned)
+     - Runs ``symbol7`` (L = 1, 2, 3) and ``workload`` (L = 1, 3)
    * - R4
      - A burst from subframe 2 to 5 whose end is signalled in subframe 5. Only
        the start subframe was decoded, so no END was issued.
      - high
      - Demapping and decoding in every subframe of a burst in progress, as well
        as on a start.
-     - Bench run with a burst over several subframes (planned)
+     - Run ``multi``: bursts over several subframes ending by (-, Y) and (X, -)
    * - R5
      - A cell with CRS ports 0 and 1 sends the PDCCH with SFBC, and combining on
        the port-0 estimate alone leaves the port-1 term at signal power. A start
@@ -57,7 +57,7 @@ specification already carries each fix.
      - high
      - TWO_CRS_PORTS in the configuration, estimates for both ports from the
        first control symbol, SFBC combining across both antennas.
-     - Bench runs with one and two CRS ports and a symbol-7 start (planned)
+     - Run ``symbol7``: one and two CRS ports, starts at symbol 7
    * - R6
      - ``core_rst_n`` pulsed mid-burst while a clock gate is closed. The gated
        slot tags and tracker state see no edge, so a stale slot reads back
@@ -65,16 +65,15 @@ specification already carries each fix.
      - high
      - Every clock-gate enable is ORed with the domain's reset. Asynchronous
        flops only in the reset synchronizer (DFFASRHQNx1, QN only).
-     - Reset runs that check gated state after release, and the four-state reset
-       simulation (planned)
+     - Run ``reset_core`` (stale slot reads as error after the reset) and the
+       four-state reset check, which passes in both reset orders
    * - R7
      - An AHB access in the first cycle after ``ahb_hresetn`` rises got OKAY
        while a release synchronizer still held the register file in reset.
      - medium
      - ``ahb_hresetn`` is used directly, since the fabric releases it
        synchronously, and it is timed as an AHB input.
-     - Bench run with a write and a read in the first cycle after release
-       (planned)
+     - Run ``reset_ahb``: a write and reads in the first cycle after release
    * - R8
      - An ``ahb_hresetn`` between APPLY and the acknowledge let the core capture
        reset or torn values. After ``core_rst_n`` the core ran on reset values
@@ -83,8 +82,8 @@ specification already carries each fix.
      - The held copy has no reset and changes only on APPLY, and no reset cuts a
        handshake short. After its reset the core captures the held copy before
        it raises ``re_ready``.
-     - Bench runs with each reset between APPLY and acknowledge, and with traffic
-       right after the core reset (planned)
+     - Runs ``reset_core`` and ``reset_ahb``, and the register unit bench with
+       either reset at 14 handshake phases
    * - R9
      - A read of subframe 3, symbol 0 after subframe 4, symbol 0 had landed
        matched on carrier and symbol only. A read looked up before an overwrite
@@ -93,15 +92,16 @@ specification already carries each fix.
      - ``rd_req_subframe`` added and the whole tag compared. The overwrite point
        is the acceptance of ``re_first``, and ingress holds its first write until
        earlier reads have passed.
-     - Bench runs with a stale read and a read racing an overwrite (planned)
+     - Run ``ring``: 121 reads accepted before an overwrite got old data and 139
+       after it got errors, and stale reads of an earlier subframe
    * - R10
      - The locked ceiling of 100,000 cells lets a netlist of far more than the
        planned 50,000 pass the size check.
      - high as raised
      - None. The 50,000 of the requirements is an estimate, the ceiling only
        stops runaway synthesis, and ``ACS_UNITS`` is set to come nearest 50,000.
-     - Cell count of the first synthesis in the run table and the README
-       (planned)
+     - First synthesis: 118,135 logic cells at 64 ACS units, 100,837 at 16, in
+       the run table and the README
    * - R11
      - A hand-built trunk to the middle of the L leaves gated branches
        unbalanced (84 ps) and its centre lies on a ring macro, against a port
@@ -111,22 +111,22 @@ specification already carries each fix.
        SRAM clock pins go on the register tree, and port registers sit on no
        clock gate.
      - Post-tree report of every port register against the mean at SS, TT and
-       FF, and the sign-off clock check (planned)
+       FF, and the sign-off clock check (not yet run)
    * - R12
      - A 40 x 40 um engine region holds about 9,500 cells at 98% once scan is
        in, before the tree and repair.
      - medium
      - About 52 x 52 um per engine, with the survivor SRAM beside it.
-     - Placement run, density of each engine region and ACS loop slack
-       (planned)
+     - Placement run, density of each engine region and ACS loop slack (not yet
+       judged)
    * - R13
      - The read path has one spare cycle, not two, and only M6 runs west over
        the ring, so 16 unmuxed return buses would take most of its tracks.
      - medium
      - Each column muxes its four banks at the output stage, so 512 return wires
        cross in all. One spare cycle is stated.
-     - Workload run, ``read_latency`` from the farthest column, and global-route
-       congestion over the ring (planned)
+     - Workload run: ``read_latency`` 6 over every bank and column. Global-route
+       congestion over the ring is not yet run
    * - R14
      - VDD and VSS alternating on one 50 um array give each rail half the
        bumps, so the 3% limit had no margin.
@@ -134,7 +134,7 @@ specification already carries each fix.
      - VDD and VSS each on a 50 um lattice, offset by half a pitch, with 16 um
        pads as source points. Two VDDA bumps over the PLL.
      - Sign-off IR on the first routed database, and our own VDDA check at 2%
-       (planned)
+       (not yet run)
    * - S1
      - The strobe of subframe s + 1 arrives before the last bursts of subframe s,
        since bursts lag the air time. Those symbols were tagged s + 1, so reads
@@ -142,16 +142,16 @@ specification already carries each fix.
      - high
      - Each carrier latches the subframe number at its symbol-0 burst and tags
        symbols 0 to 13 with it.
-     - Bench run with strobes inside the previous subframe's bursts, reading back
-       by tag (planned)
+     - Every bench run strobes inside the previous subframe's bursts and reads
+       back by tag; the ingress unit bench checks the tags beat by beat
    * - S2
      - One enabled carrier whose control symbols never arrive held the
        subframe's dispatch, so no carrier was decoded.
      - high
      - Jobs served in readiness order, jobs cut off at the next strobe, and
        decoding closed at the strobe at the latest.
-     - Bench run with one enabled carrier silent while the others decode
-       (planned)
+     - Run ``config``: one carrier stops in the middle of a burst while the others
+       decode
    * - S3
      - An APPLY during an open handshake rewrote the held copy while the core
        captured it, giving a torn configuration.
@@ -159,16 +159,16 @@ specification already carries each fix.
      - A second APPLY stays pending until the handshake closes, and the held
        copy is frozen while it is open. The capture after a core reset is a
        handshake too.
-     - Bench run with APPLY during an open handshake and two APPLYs while pending
-       (planned)
+     - Run ``config`` and the register unit bench (pending and merged APPLYs)
    * - S4
      - The held copy has no reset, so at power-up the core captured undefined
        values, such as enabled carriers with random cell identities.
      - high
      - The held copy loads the reset configuration while both resets are
-       asserted, and power-up asserts both for at least 4 hclk cycles.
-     - Power-up sequence of every bench run, and the four-state reset simulation
-       (planned)
+       asserted, and power-up asserts both for at least 8 hclk cycles.
+     - Runs ``ahb`` and ``noise`` (power-up with both resets for 8 hclk cycles, no
+       descriptor from the reset configuration), also from random initial state,
+       and the four-state reset check
    * - S5
      - In scan capture both domains run from the test clock, so paths between
        core and hclk are real single-clock paths, and no mode timed them.
@@ -176,13 +176,14 @@ specification already carries each fix.
      - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, test clock on both
        trees), timed by our own STA script at SS and FF, and kept on the pending
        list until then.
-     - Capture-mode STA run at SS and FF (planned)
+     - Capture-mode STA run at SS and FF (not yet run)
    * - S6
      - An asynchronous ``core_rst_n`` changed ``re_ready`` and the other handshake
        outputs between core edges, where a neighbour can sample them mid-change.
      - medium
      - Both edges of ``core_rst_n`` are synchronized to the core while the PLL is
        locked.
-     - Sign-off crossing check, and reset runs in mid-traffic (planned)
+     - Reset runs in mid-traffic pass. The sign-off crossing check is not yet
+       run
 
 The severities of S1 to S6 are our own grading of the failing cases.

@@ -187,7 +187,7 @@ Reset sequence
 --------------
 
 #. At power-up, assert ``ahb_hresetn`` and ``core_rst_n`` together for at least
-   4 hclk cycles with ``hclk`` running. This loads the reset configuration into
+   8 hclk cycles with ``hclk`` running. This loads the reset configuration into
    the block's held copy, whether the PLL is locked yet or not.
 #. Release ``ahb_hresetn`` synchronously to ``hclk``, as the AMBA AHB fabric
    does. The register file answers from the first cycle after the release.

@@ -669,10 +669,13 @@ capture. Once CTRL.APPLY reads 0, the capture has happened, so the next strobe
 switches. Bursts, jobs and candidates that run across the switch may use either
 configuration.
 
-After its own reset the core asks for the held copy. The hclk side opens a
-handshake without copying staging, whether ``ahb_hresetn`` is asserted or not.
-The core uses that capture at once, sets CONFIG_VALID, and only then raises
-``re_ready``.
+After its own reset the core asks for the held copy. Once the hclk side sees
+the core out of reset, it opens a handshake without copying staging, whether
+``ahb_hresetn`` is asserted or not. The first capture after a core reset is used
+at once, sets CONFIG_VALID, and only then is ``re_ready`` raised. An APPLY written
+while the core is in reset opens its handshake then, with staging copied, and
+that handshake is the first capture, so the core starts on the applied
+configuration.
 
 While both resets are asserted, the held copy loads the reset configuration and
 any request is cleared. The reset configuration is the reset value of every
@@ -720,7 +723,7 @@ synchronizer, so the core enters and leaves reset at the third core edge after
 ``core_rst_n`` changes, and the handshake outputs change at the edge after that.
 Transfers accepted before then are lost with the rest of the core state.
 
-At power-up both resets must be asserted together for at least 4 hclk cycles,
+At power-up both resets must be asserted together for at least 8 hclk cycles,
 with hclk running and the PLL running or not. This loads the reset configuration
 into the held copy.
 

@@ -1,0 +1,96 @@
+# Lundy-BTR
+
+Lundy-BTR is the LTE-LAA downlink burst tracker of a handset modem. It takes the
+frequency-domain resource elements of four 20 MHz unlicensed carriers with two
+receive antennas each, keeps the last three OFDM symbols of every carrier in a
+ring of 16 SRAMs, detects burst starts at symbol 0 or 7, decodes DCI format 1C
+under the CC-RNTI with two tail-biting Viterbi engines, and issues start and end
+descriptors to the demodulator, which reads the stored symbols back through a
+128-bit port. The 983.04 MHz sample clock comes from a PLL inside the block.
+
+The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
+a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
+own Tcl hooks. **It is not signed off**: the design is placed, and the clock tree,
+routing and the full sign-off run are still open (see below).
+
+![Placed lundy_btr](doc/images/layout.png)
+
+The picture is the placed database of the run in `runs/2026-12-22-place-2.rst`:
+the ring in two rows of eight macros in the west, the spine between them, the
+demapper, decoder and their memories in the short leg, the PLL in the southeast
+corner, and the notch for the FFT neighbour in the northeast.
+
+## Targets
+
+Figures come from the runs named beside them, made at the commit given in
+`runs/runs.rst`. "Not run" means that no run has measured it yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | placed: see runs table (ideal clock, before repair) | place-2 |
+| hclk, setup at SS | 400 MHz, slack >= 0 | placed: +508.9 ps | place-1 |
+| hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
+| SLVT share | at most 32% of cells | 31.8% after synthesis | place-1 |
+| starting utilization | 53% | 52.9% over the L core | place-1 |
+| port budgets (RE 407 ps, read port and descriptors 509 ps, strobes 458 ps, AHB 1.25 ns) | as written in the SDC | sign-off early check passes on the placed database | place-1 |
+| read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | bench, workload |
+| 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | bench, workload |
+| static IR drop | 3% VDD and VSS, 2% VDDA | not run | |
+| PLL keep-out and VDDA in LVS | no instance, no signal wire, VDDA separate | keep-out empty of instances at placement; wires and LVS not run | place-1 |
+| size | about 50,000 cells (estimate) | 100,837 logic cells at 16 ACS units | place-1 |
+
+The size is twice the estimate. Every unit came out above its planned count, and
+`ACS_UNITS`, the one size parameter, is at its smallest accepted value (16); see
+`runs/2026-12-22-first-synthesis.rst`.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the reference model (`model/`), the full RTL
+with all 22 SRAM wrappers and the PLL views, the unit benches, the top-level
+testbench (eleven runs, all passing on the RTL), line and branch coverage, the
+four-state reset check, both SDCs, and a placed full-size database on the L
+floorplan with 16 scan chains.
+
+Open, each with its figure in `signoff/pending` once measured:
+
+- Mutants: the bench catches 17 of 30 drawn mutants (85% needed); the bench is
+  being made sensitive near the decoding threshold.
+- Timing closure after the clock tree, hold repair at the fast corner, and the
+  port-register arrival window.
+- Routing, antennas, DRC, LVS, power and IR drop, and the scan-shift simulation
+  through every chain on the final netlist.
+- The capture configuration of scan (test clock on both trees, `scan_en` = 0),
+  which the two sign-off modes do not time, has no timing run yet.
+
+## Tools
+
+The flow needs OpenROAD, OpenSTA, Yosys with `read_slang`, OpenROAD-flow-scripts
+with its ASAP7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy, and the machine's `signoff` command, which is the project's
+sign-off: only its verdict SIGNOFF PASS counts as signed off.
+
+## Use
+
+    make test          # the test command (CI runs it through .ci/run)
+    make bench         # the top-level testbench on the RTL
+    make unit          # the unit benches against the reference model
+    make place         # synthesis, floorplan and placement under build/flow
+    make signoff       # the full sign-off run
+
+`build/` is where every result goes; it may be a link to a folder outside the
+checkout. Flow stages rerun when the content of their inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; wrappers for SRAMs, clock gates, clock muxes and synchronizers in `rtl/wrappers/` |
+| `views/` | PLL LEF, Liberty and model; simulation models of the SRAM macros and the kit cells the RTL names |
+| `model/` | Python reference model and the scenario generator of the bench vectors |
+| `tb/`, `tests/` | top-level testbench, unit benches, vectors (`tests/cases/`) |
+| `constraints/` | SDC by mode |
+| `flow/` | ORFS configuration by stage and the Tcl hooks |
+| `scripts/` | the test command and the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and run records |
