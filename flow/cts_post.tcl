@@ -60,6 +60,12 @@ foreach entry $::sram_clock_pins {
   [$inst findITerm $pin_name] connect [$block findNet $best]
 }
 
+# The forwarded clock's buffer back onto the root net
+foreach entry $::forwarded_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $net_name]
+}
+
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)

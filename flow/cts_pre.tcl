@@ -22,3 +22,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# The forwarded clock port is taken off the tree too: with its output buffer on the root net the
+# tree builder stops with a crash while balancing macro and register latencies. The buffer input is
+# joined to the root again after the tree (cts_post.tcl), so core_clk_out is the root forwarded.
+set ::forwarded_clock_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ne "core_clk_out"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+        lappend ::forwarded_clock_pins [list [$driver getName] [[$input getMTerm] getName] [[$input getNet] getName]]
+        $input disconnect
+      }
+    }
+  }
+}
+if {[llength $::forwarded_clock_pins] != 1} {
+  error "Clock tree: expected one buffer input ahead of core_clk_out, found [llength $::forwarded_clock_pins]"
+}
+puts "Clock tree: core_clk_out buffer held off the tree"

@@ -1,0 +1,53 @@
+# Scan capture mode of lundy_btr (ps, fF)
+
+# Test clock
+# In capture the test clock drives both the core and the hclk trees through the clock muxes, so every
+# path between the two trees is a path of one clock. Those paths get no exception here, since this mode
+# exists to time them.
+set test_period 10000
+create_clock -name test -period $test_period [get_ports test_clk]
+
+# The forwarded copy of the core tree carries the test clock
+create_generated_clock -name core_clk_out -source [get_ports test_clk] -master_clock test \
+  -divide_by 1 [get_ports core_clk_out]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Capture mode selects test_clk on both clock muxes
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its functional input and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lundy_btr_ports.sdc]
+
+# Scan chains
+set test_outside [at_mean_arrival test]
+set scan_budget [expr {ceil(0.50 * $test_period)}]
+set_input_delay {*}$test_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$test_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_out*]
+
+# Functional ports
+# The tester applies the functional inputs and strobes the functional outputs as it does in shift.
+# Each is clocked by test and its paths bounded to one test period.
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {test_clk test_mode scan_en hclk pll_ref_clk} && ![string match scan_in* [get_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ne "core_clk_out" && ![string match scan_out* [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_input_delay -clock test 0 $functional_inputs
+set_output_delay -clock test 0 $functional_outputs
+# Bound on the functional inputs
+set_max_delay $test_period -from $functional_inputs
+# Bound on the functional outputs
+set_max_delay $test_period -to $functional_outputs
