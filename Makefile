@@ -15,7 +15,7 @@ MODEL_FILES := views/fakeram_256x128_model.sv views/fakeram7_256x32_model.sv vie
                views/lundy_pll_model.sv views/asap7_cells_model.sv
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: all test lint vectors bench unit ci signoff reset-xcheck clean
+.PHONY: all test lint vectors bench unit ci signoff reset-xcheck scan-shift capture-sta check-targets clean
 
 all: bench
 
@@ -63,6 +63,17 @@ unit:
 
 reset-xcheck:
 	scripts/reset_xcheck
+
+PLACED_ODB := build/flow/results/asap7/lundy_btr/base/3_place.odb
+
+scan-shift:
+	scripts/scan_shift $(PLACED_ODB)
+
+capture-sta:
+	scripts/capture_sta $(PLACED_ODB)
+
+check-targets:
+	scripts/check_targets $(PLACED_ODB) --allow-unrouted
 
 # Sign-off
 

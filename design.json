@@ -110,7 +110,8 @@
       "+test=symbol7",
       "+test=multi",
       "+test=config",
-      "+test=bursts"
+      "+test=bursts",
+      "+test=margin"
     ]
   },
   "spec": "doc/interface.rst",

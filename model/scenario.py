@@ -13,6 +13,7 @@ import blind
 import demap
 import detect
 import ingress
+import lte
 import tracker
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -48,6 +49,10 @@ DEMAP_EDGES = 2000
 CANDIDATE_EDGES = 170
 BLIND_OVERHEAD = 300
 STAGGER_GAP = 1200
+
+# Noise gains searched for the edge of decoding, and draws allowed for a PCFICH boundary case
+EDGE_GAINS = (16, 255)
+PCFICH_ATTEMPTS = 2000
 
 # Register offsets
 REG_ID = 0x000
@@ -218,10 +223,12 @@ def quantize_gains(gains):
     return table
 
 
-def grid_codes(grid):
-    # Complex port values of demap.control_tx as 4-bit codes {boost, nonzero, I negative, Q negative}
+def grid_codes(grid, cell_id):
+    # Complex port values of demap.control_tx as 4-bit codes {CRS, nonzero, I negative, Q negative}.
+    # The CRS of the first control symbol take the recipe's boost amplitude, every other RE its amplitude.
     codes = np.zeros((2, len(grid[0]), SUBCARRIERS), dtype=np.int64)
     for port, symbols in enumerate(grid):
+        crs = set(lte.crs_subcarriers(port, 0, cell_id))
         for offset, row in enumerate(symbols):
             for k, value in enumerate(row):
                 if value == 0:
@@ -230,7 +237,7 @@ def grid_codes(grid):
                 if abs(magnitude - abs(value.imag)) > 1e-9 or min(abs(magnitude - 0.5), abs(magnitude - 0.70710678)) > 1e-6:
                     raise ValueError("port value %r is not a QPSK point" % value)
                 code = 4
-                code |= 8 if magnitude > 0.6 else 0
+                code |= 8 if offset == 0 and k in crs else 0
                 code |= 2 if value.real < 0 else 0
                 code |= 1 if value.imag < 0 else 0
                 codes[port, offset, k] = code
@@ -249,19 +256,31 @@ class Images:
         self.expect = []
 
     def add_channel(self, table):
+        # A table drawn from a pool is written once
+        for index, known in enumerate(self.channels):
+            if known is table:
+                return index
         self.channels.append(table)
         return len(self.channels) - 1
 
     def add_recipe(self, recipe):
+        # Codes of four REs per beat, ports 0 and 1 in alternate nibbles; with port 0 alone, two beats a word
         if recipe.mode == MODE_EXPLICIT:
             recipe.offset = len(self.explicit)
-            for beat in range(BEATS):
-                word = 0
-                for k in range(4):
-                    re_index = 4 * beat + k
-                    word |= int(recipe.codes[0][re_index]) << (8 * k)
-                    word |= int(recipe.codes[1][re_index]) << (8 * k + 4)
-                self.explicit.append(word)
+            if recipe.port1:
+                for beat in range(BEATS):
+                    word = 0
+                    for k in range(4):
+                        re_index = 4 * beat + k
+                        word |= int(recipe.codes[0][re_index]) << (8 * k)
+                        word |= int(recipe.codes[1][re_index]) << (8 * k + 4)
+                    self.explicit.append(word)
+            else:
+                for pair in range(BEATS // 2):
+                    word = 0
+                    for re_index in range(8):
+                        word |= int(recipe.codes[0][8 * pair + re_index]) << (4 * re_index)
+                    self.explicit.append(word)
         self.recipes.append(recipe)
         return len(self.recipes) - 1
 
@@ -630,7 +649,8 @@ class Core:
             values[REG_BURST_ERRORS + 16 * c] = self.burst_errors[c]
             values[REG_NOISE_FLOOR + 4 * c] = self.detectors[c].noise_floor() & 0xFFFF
         values[REG_DECODES] = min(0xFFFF, t.decodes)
-        values[REG_BLIND_CYCLES] = self.round_candidates() << 16
+        candidates = self.round_candidates()
+        values[REG_BLIND_CYCLES] = None if candidates is None else candidates << 16
         return values
 
     def round_candidates(self):
@@ -664,27 +684,52 @@ class Burst:
         return self._words
 
 
+class SymbolWords:
+    """Ring words of symbols l0, l0 + 1, ... made when the demapper model first reads them."""
+
+    def __init__(self, recipes, table, l0):
+        self.recipes = recipes
+        self.table = table
+        self.l0 = l0
+        self.words = {}
+
+    def __getitem__(self, offset):
+        if offset not in self.words:
+            self.words[offset] = Burst(self.recipes[self.l0 + offset], self.table).ring_words()
+        return self.words[offset]
+
+
 # ---------------------------------------------------------------- scenario builder
 
 class CarrierAir:
     """What one carrier sends in one subframe.
 
     occupied: symbols with signal (range), control: (l0, length, [(payload, level, cce, rnti)]) or None,
-    changes: per symbol overrides of the burst, such as {3: dict(beats=200)}.
+    changes: per symbol overrides of the burst, such as {3: dict(beats=200)}. power: (control amplitude,
+    CRS amplitude) of a control region near the decoding threshold, sent on the first channel drawn,
+    whose outcome is whatever the receiver models give. noise: noise gain of the control symbols.
+    edge: "decodes" or "fails" sets that gain at the edge of decoding for the channel drawn, the last
+    gain at which the models decode the planned DCI or the next one. pcfich: T - S(b) wanted for CFI 1
+    with the PCFICH REs left empty, found by drawing channels.
     """
 
-    def __init__(self, occupied=(), control=None, changes=None, expect=None, start=False):
+    def __init__(self, occupied=(), control=None, changes=None, expect=None, start=False, power=None, noise=None,
+                 edge=None, pcfich=None):
         self.occupied = set(occupied)
         self.control = control
         self.changes = changes or {}
         self.expect = expect
         self.start = start
+        self.power = power
+        self.noise = noise
+        self.edge = edge
+        self.pcfich = pcfich
 
 
 def burst_air(first=0, end=14, length=3, payload=None, level=4, cce=0, rnti=0xFFFC, changes=None, expect=None,
-              start=False):
+              start=False, power=None, noise=None, edge=None, pcfich=None):
     dcis = [] if payload is None else [(payload, level, cce, rnti)]
-    return CarrierAir(range(first, end), (first, length, dcis), changes, expect, start)
+    return CarrierAir(range(first, end), (first, length, dcis), changes, expect, start, power, noise, edge, pcfich)
 
 
 def data_air(first=0, end=14, changes=None):
@@ -707,6 +752,8 @@ class Run:
         self.watchdog_us = 2000
         self.cells = [dict(cell_id=0, two_crs_ports=0, phich_ng=2) for _ in range(4)]
         self.noise_gains = [NOISE_GAIN] * 4
+        self.channel_pool = []
+        self.channel_pool_size = 0
         self.staging = reset_config()
         self.held = reset_config()
         self.core = Core(self)
@@ -1043,11 +1090,15 @@ class Run:
         # One recipe per symbol; the control region retried on a new channel until it decodes as planned
         cell = self.cells[carrier]
         two_ports = bool(cell["two_crs_ports"])
-        for attempt in range(12):
-            gains = demap.random_gains(self.rng, True, True)
-            table = quantize_gains(gains)
+        control_amplitude = AMPLITUDE_HALF if two_ports else AMPLITUDE_FULL
+        crs_amplitude = AMPLITUDE_FULL
+        if item.power is not None:
+            control_amplitude, crs_amplitude = item.power
+        control_gain = item.noise or self.noise_gains[carrier]
+        attempts = PCFICH_ATTEMPTS if item.pcfich is not None else 12
+        for attempt in range(attempts):
+            table = self.draw_channel()
             seeds = [self.rng.getrandbits(32) for _ in range(SYMBOLS)]
-            recipes = {}
             control_codes = None
             if item.control is not None:
                 l0, length, dcis = item.control
@@ -1057,30 +1108,53 @@ class Run:
                 block = blind.scramble_block(blind.pdcch_block(cces, placements), number, cell["cell_id"])
                 grid = demap.control_tx(cell["cell_id"], two_ports, cell["phich_ng"], number, l0, length, block,
                                         random.Random(seeds[0]))
-                control_codes = grid_codes(grid)
-            for symbol in range(SYMBOLS):
-                if control_codes is not None and item.control[0] <= symbol < item.control[0] + item.control[1]:
-                    codes = np.zeros((2, SUBCARRIERS), dtype=np.int64)
-                    offset = symbol - item.control[0]
-                    codes[0] = control_codes[0][offset]
-                    if two_ports:
-                        codes[1] = control_codes[1][offset]
-                    recipe = Recipe(MODE_EXPLICIT, seeds[symbol], 0, AMPLITUDE_HALF, AMPLITUDE_FULL, two_ports,
-                                    codes, self.noise_gains[carrier])
-                elif symbol in item.occupied:
-                    amplitude = AMPLITUDE_HALF if two_ports else AMPLITUDE_FULL
-                    recipe = Recipe(MODE_DATA, seeds[symbol], 0, amplitude, 0, two_ports,
-                                    gain=self.noise_gains[carrier])
-                else:
-                    recipe = Recipe(MODE_NOISE, seeds[symbol], 0, 0, gain=self.noise_gains[carrier])
-                recipes[symbol] = recipe
-            if item.control is None or self.control_decodes(number, carrier, item, recipes, table):
+                control_codes = grid_codes(grid, cell["cell_id"])
+                if item.pcfich is not None:
+                    # PCFICH REs left empty, so its decision rests on the noise alone
+                    for j in demap.pcfich_regs(cell["cell_id"]):
+                        for k in demap.reg_subcarriers(0, 6 * j, cell["cell_id"]):
+                            control_codes[:, 0, k] = 0
+
+            def recipes_at(gain):
+                recipes = {}
+                for symbol in range(SYMBOLS):
+                    if control_codes is not None and item.control[0] <= symbol < item.control[0] + item.control[1]:
+                        codes = np.zeros((2, SUBCARRIERS), dtype=np.int64)
+                        offset = symbol - item.control[0]
+                        codes[0] = control_codes[0][offset]
+                        if two_ports:
+                            codes[1] = control_codes[1][offset]
+                        recipe = Recipe(MODE_EXPLICIT, seeds[symbol], 0, control_amplitude, crs_amplitude, two_ports,
+                                        codes, gain)
+                    elif symbol in item.occupied:
+                        amplitude = AMPLITUDE_HALF if two_ports else AMPLITUDE_FULL
+                        recipe = Recipe(MODE_DATA, seeds[symbol], 0, amplitude, 0, two_ports,
+                                        gain=self.noise_gains[carrier])
+                    else:
+                        recipe = Recipe(MODE_NOISE, seeds[symbol], 0, 0, gain=self.noise_gains[carrier])
+                    recipes[symbol] = recipe
+                return recipes
+
+            recipes = recipes_at(control_gain)
+            if item.control is None:
+                break
+            if item.pcfich is not None:
+                if self.pcfich_case(number, carrier, item, recipes, table):
+                    break
+                continue
+            if item.power is not None:
+                if item.edge is not None:
+                    recipes = recipes_at(self.edge_gain(number, carrier, item, recipes_at, table))
+                break
+            if self.control_decodes(number, carrier, item, recipes, table):
                 break
         else:
             raise ValueError("carrier %d subframe %d: control region never decoded as planned" % (carrier, number))
         channel = self.images.add_channel(table)
         result = {}
         for symbol in range(SYMBOLS):
+            if item.changes.get(symbol, {}).get("absent"):
+                continue
             recipe = recipes[symbol]
             recipe.channel = channel
             burst = Burst(recipe, table)
@@ -1088,11 +1162,59 @@ class Run:
             result[symbol] = (self.images.add_recipe(recipe), burst)
         return result
 
+    def draw_channel(self):
+        # A new channel per carrier-subframe, or one from the run's pool once that is full
+        if len(self.channel_pool) < self.channel_pool_size:
+            self.channel_pool.append(quantize_gains(demap.random_gains(self.rng, True, True)))
+            return self.channel_pool[-1]
+        if self.channel_pool:
+            return self.rng.choice(self.channel_pool)
+        return quantize_gains(demap.random_gains(self.rng, True, True))
+
+    def edge_gain(self, number, carrier, item, recipes_at, table):
+        # The noise gain at the edge of decoding for this channel: the last that decodes, or the next
+        low = EDGE_GAINS[0]
+        high = EDGE_GAINS[1]
+        if self.control_decodes(number, carrier, item, recipes_at(high), table):
+            return high
+        if not self.control_decodes(number, carrier, item, recipes_at(low), table):
+            return low
+        while high - low > 1:
+            middle = (low + high) // 2
+            if self.control_decodes(number, carrier, item, recipes_at(middle), table):
+                low = middle
+            else:
+                high = middle
+        return low if item.edge == "decodes" else high
+
+    def pcfich_case(self, number, carrier, item, recipes, table):
+        # PCFICH sums S(0..2) by position mod 3 that give CFI 1, with S(0) even and T - S(0) = item.pcfich
+        l0 = item.control[0]
+        words = SymbolWords(recipes, table, l0)
+        captured = []
+        decision = demap.pcfich_decision
+
+        def capture(sums):
+            captured.append(list(sums))
+            return decision(sums)
+
+        demap.pcfich_decision = capture
+        try:
+            demap.demap_job(dict(self.cells[carrier]), number, l0, words)
+        finally:
+            demap.pcfich_decision = decision
+        sums = captured[0]
+        best = 0
+        for index in (1, 2):
+            if sums[index] > sums[best]:
+                best = index
+        return best == 0 and sums[0] % 2 == 0 and sum(sums) - sums[0] == item.pcfich
+
     def control_decodes(self, number, carrier, item, recipes, table):
         # The receiver models must find the planned DCI (or none when none is planned)
         l0, length, dcis = item.control
         cell = dict(self.cells[carrier])
-        words = [Burst(recipes[l0 + t], table).ring_words() for t in range(length)]
+        words = SymbolWords(recipes, table, l0)
         ok, decoded_length, cces, soft = demap.demap_job(cell, number, l0, words)
         if not ok or decoded_length != length:
             return False
@@ -1379,7 +1501,10 @@ def run_symbol7(seed):
              dict(cell_id=5, two_crs_ports=1, phich_ng=0), dict(cell_id=498, two_crs_ports=0, phich_ng=3)]
     run = new_run("symbol7", seed, """
 Starts at symbol 7 with one CRS port (L = 2) and with two (L = 3), starts at symbol 0 with
-two ports at L = 2 and one port at L = 1, then every burst ends in the next subframe.
+two ports at L = 2 and one port at L = 1, then every burst ends in the next subframe. In
+subframes 4 and 5 carrier 3 sends nothing, so neither half closes before the next strobe, which
+then closes both in back-to-back cycles: a half 0 with no job, then one with a finished job, each
+followed by a half 1 with a symbol-7 start whose END must still come out.
 """, cells=cells)
     rng = run.rng
     run.subframe(0, {})
@@ -1392,6 +1517,20 @@ two ports at L = 2 and one port at L = 1, then every burst ends in the next subf
                      1: burst_air(0, 9, 2, payload_with(8 + 3, rng), 4, 8),
                      2: burst_air(0, 12, 3, payload_with(8, rng), 8, 0),
                      3: burst_air(0, 14, 1, payload_with(0, rng), 4, 4)})
+    run.snapshot_check()
+
+    # Carrier 3 sends nothing, so both halves close only at the strobe, in back-to-back cycles,
+    # and the half-0 close can be dispatched at once: first with no carrier, then with carrier 1
+    absent = {symbol: dict(absent=True) for symbol in range(SYMBOLS)}
+    run.subframe(4, {0: burst_air(7, 14, 2, payload_with(8 + 2, rng), 4, 8, start=True),
+                     1: idle_air(), 2: idle_air(), 3: idle_air(absent)}, next_strobe=None)
+    run.strobe(5, gap=400)
+    run.snapshot_check()
+    run.subframe(5, {0: idle_air(),
+                     1: burst_air(0, 7, 2, payload_with(8 + 4, rng), 8, 0, start=True),
+                     2: burst_air(7, 14, 3, payload_with(8 + 1, rng), 4, 4, start=True),
+                     3: idle_air(absent)}, next_strobe=None)
+    run.strobe(6, gap=400)
     run.snapshot_check()
     return run
 
@@ -1514,6 +1653,94 @@ once in BURST_ERRORS and never readable. A normal burst then starts and ends.
     return run
 
 
+# Control amplitudes of the threshold run, by aggregation level and CRS ports, with the CRS at twice the
+# control amplitude. The noise gain of each control region is then set at the edge of decoding for its
+# channel.
+MARGIN_AMPLITUDES = {(4, 0): 45, (4, 1): 32, (8, 0): 36, (8, 1): 26}
+
+MARGIN_CONFIGS = [
+    (0xFFFC, [(17, 0, 0), (301, 1, 1), (88, 0, 2), (503, 1, 3)]),
+    (0x4D2B, [(250, 1, 3), (4, 0, 2), (139, 1, 1), (422, 0, 0)]),
+    (0xFFFC, [(61, 0, 1), (362, 1, 0), (475, 0, 3), (200, 1, 2)]),
+    (0xB2D4, [(333, 1, 2), (95, 0, 3), (12, 1, 0), (287, 0, 1)]),
+    (0x0001, [(446, 0, 3), (158, 1, 2), (311, 0, 1), (49, 1, 0)]),
+]
+
+
+def margin_cells(index):
+    return [dict(cell_id=cell_id, two_crs_ports=two, phich_ng=ng) for cell_id, two, ng in MARGIN_CONFIGS[index][1]]
+
+
+def margin_air(run, carrier, rng, rnti):
+    # One control region at the edge of decoding, ending the burst with (X, -) when it decodes. Carriers 0
+    # and 1 often use the candidates at CCE 0, carrier 3 always the last candidate.
+    cell = run.cells[carrier]
+    length = rng.choice((1, 1, 2, 3))
+    candidates = blind.candidate_list(demap.cce_count(length, cell["phich_ng"]))
+    edge = "decodes" if rng.random() < 0.75 else "fails"
+    if carrier == 3:
+        candidates = candidates[-1:]
+        edge = "decodes"
+    elif carrier < 2 and rng.random() < 0.5:
+        candidates = [entry for entry in candidates if entry[2] == 0]
+    _, level, cce = rng.choice(candidates)
+    amplitude = MARGIN_AMPLITUDES[(level, cell["two_crs_ports"])]
+    payload = payload_with(rng.randrange(8, 14), rng)
+    changes = {symbol: dict(absent=True) for symbol in range(3, SYMBOLS)}
+    return burst_air(0, 3, length, payload, level, cce, rnti, changes=changes, start=True,
+                     power=(amplitude, 2 * amplitude), edge=edge)
+
+
+def pcfich_air(rng, rnti, excess):
+    # L = 1 with a strong 1C at AL8 and no PCFICH, where T - S(0) = excess at CFI 1
+    payload = payload_with(rng.randrange(8, 14), rng)
+    changes = {symbol: dict(absent=True) for symbol in range(3, SYMBOLS)}
+    return burst_air(0, 3, 1, payload, 8, 0, rnti, changes=changes, start=True, noise=255, pcfich=excess)
+
+
+def run_margin(seed):
+    run = new_run("margin", seed, """
+Control regions at the edge of decoding: every carrier starts a burst at symbol 0 of every
+subframe, with a 1C that ends it with (X, -). Each control region is sent on the first channel
+drawn, at the highest noise level at which the receiver models still decode its 1C (three in four,
+and every one on carrier 3) or at the next level up, where they no longer do. The bench expects
+whatever the models give: an END when the 1C is found, else an ABORT (MAX_MISSES = 1). The CRS
+stay strong for the detector. L, the candidate that carries the 1C (carrier 3 always the last one),
+the SF_CONFIG and the payload change every time, and the configuration changes every four
+subframes (CRS ports of every carrier, cell IDs, PHICH N_g and the RNTI). At the end come two
+directed cases of the CFI decision with no PCFICH sent: a total T that exceeds the best S(b) by one
+(reserved, so the job fails) and a tie (CFI 1). Counters, floors and the candidate count of the last
+round are read after every subframe.
+""", cells=margin_cells(0), rnti=MARGIN_CONFIGS[0][0], max_misses=1)
+    run.channel_pool_size = 12
+    rng = run.rng
+    run.subframe(0, {})
+    run.subframe(1, {})
+    number = 2
+    for block in range(len(MARGIN_CONFIGS)):
+        rnti = MARGIN_CONFIGS[block][0]
+        if block > 0:
+            run.configure(rnti=rnti, max_misses=1, cells=margin_cells(block))
+            run.apply()
+            run.pause(3200 + block)
+            run.strobe(number)
+        for index in range(4):
+            air = {c: margin_air(run, c, rng, rnti) for c in range(4)}
+            run.subframe(number, air, next_strobe=None, reads=False)
+            run.snapshot_check()
+            number = (number + 1) % 10
+            if index < 3:
+                run.strobe(number)
+    run.strobe(number)
+    rnti = MARGIN_CONFIGS[-1][0]
+    air = {c: margin_air(run, c, rng, rnti) for c in range(4)}
+    air[0] = pcfich_air(rng, rnti, 1)
+    air[1] = pcfich_air(rng, rnti, 0)
+    run.subframe(number, air, next_strobe=None, reads=False)
+    run.snapshot_check()
+    return run
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "reset_core": (run_reset_core, 21),
@@ -1526,6 +1753,7 @@ RUNS = {
     "multi": (run_multi, 91),
     "config": (run_config, 101),
     "bursts": (run_bursts, 111),
+    "margin": (run_margin, 121),
 }
 
 

@@ -308,7 +308,7 @@ module lundy_btr_tb;
     seed_noise = mix32(seed);
     seed_data = mix32(seed ^ 32'h9E3779B9);
     word = '0;
-    explicit_word = explicit_image[1 + offset + beat];
+    explicit_word = port1 ? explicit_image[1 + offset + beat] : explicit_image[1 + offset + beat / 2];
     for (int k = 0; k < 4; k++) begin
       int re;
       int rb;
@@ -321,8 +321,12 @@ module lundy_btr_tb;
         code[0] = {2'b01, data_hash[0], data_hash[1]};
         code[1] = {1'b0, port1, data_hash[2], data_hash[3]};
       end else if (mode == 2) begin
-        code[0] = explicit_word[8 * k +: 4];
-        code[1] = explicit_word[8 * k + 4 +: 4];
+        if (port1) begin
+          code[0] = explicit_word[8 * k +: 4];
+          code[1] = explicit_word[8 * k + 4 +: 4];
+        end else begin
+          code[0] = explicit_word[16 * (beat % 2) + 4 * k +: 4];
+        end
       end
       gains = channel_image[1 + channel * 100 + rb];
       for (int a = 0; a < 2; a++) begin
