@@ -10,8 +10,9 @@ descriptors to the demodulator, which reads the stored symbols back through a
 
 The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
 a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
-own Tcl hooks. **It is not signed off**: the design is placed, and the clock tree,
-routing and the full sign-off run are still open (see below).
+own Tcl hooks. **It is not signed off**: the design is placed, the clock tree
+could not yet be built (the tree builder crashes), and routing and the full
+sign-off run are still open (see below).
 
 ![Placed lundy_btr](doc/images/layout.png)
 
@@ -22,21 +23,21 @@ corner, and the notch for the FFT neighbour in the northeast.
 
 ## Targets
 
-Figures come from the runs named beside them, made at the commit given in
-`runs/runs.rst`. "Not run" means that no run has measured it yet.
+Figures come from the runs named beside them (`runs/`, with the commit of each
+in `runs/runs.rst`); bench figures come from `make bench` at the last commit. "Not run" means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | placed: see runs table (ideal clock, before repair) | place-2 |
+| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | placed, ideal clocks, before repair: -47.7 ps (plan allows -51 ps at this stage) | place-2 |
 | hclk, setup at SS | 400 MHz, slack >= 0 | placed: +508.9 ps | place-1 |
 | hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
-| SLVT share | at most 32% of cells | 31.8% after synthesis | place-1 |
-| starting utilization | 53% | 52.9% over the L core | place-1 |
+| SLVT share | at most 32% of cells | 25.9% of placed cells (`scripts/check_targets`) | place-2 |
+| starting utilization | 53% | 52.9% over the L core | place-2 |
 | port budgets (RE 407 ps, read port and descriptors 509 ps, strobes 458 ps, AHB 1.25 ns) | as written in the SDC | sign-off early check passes on the placed database | place-1 |
 | read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | bench, workload |
 | 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | bench, workload |
 | static IR drop | 3% VDD and VSS, 2% VDDA | not run | |
-| PLL keep-out and VDDA in LVS | no instance, no signal wire, VDDA separate | keep-out empty of instances at placement; wires and LVS not run | place-1 |
+| PLL keep-out and VDDA in LVS | no instance, no signal wire, VDDA separate | no instance in the keep-out at placement; wires and LVS not run | place-2 |
 | size | about 50,000 cells (estimate) | 100,837 logic cells at 16 ACS units | place-1 |
 
 The size is twice the estimate. Every unit came out above its planned count, and
@@ -47,20 +48,24 @@ The size is twice the estimate. Every unit came out above its planned count, and
 
 Closed: the specification (`doc/`), the reference model (`model/`), the full RTL
 with all 22 SRAM wrappers and the PLL views, the unit benches, the top-level
-testbench (eleven runs, all passing on the RTL), line and branch coverage, the
-four-state reset check, both SDCs, and a placed full-size database on the L
+testbench (twelve runs, all passing on the RTL in 18.7 s), line and branch
+coverage, mutants (28 of 30 and 16 of 20 caught), the four-state reset check, the
+scan-shift check on the placed netlist (16 chains, 14,375 flops), both SDCs, and a placed full-size database on the L
 floorplan with 16 scan chains.
 
 Open, each with its figure in `signoff/pending` once measured:
 
-- Mutants: the bench catches 17 of 30 drawn mutants (85% needed); the bench is
-  being made sensitive near the decoding threshold.
-- Timing closure after the clock tree, hold repair at the fast corner, and the
-  port-register arrival window.
-- Routing, antennas, DRC, LVS, power and IR drop, and the scan-shift simulation
-  through every chain on the final netlist.
+- The clock tree: `clock_tree_synthesis` stops with signal 11 in its latency
+  balancing (`runs/2026-12-22-place-2.rst`), so timing after the tree, hold repair,
+  the port-register window and every later stage are open. `signoff/pending`
+  lists each check this leaves open.
+- Routing, antennas, DRC, LVS, power and IR drop (VDDA's 2% by
+  `scripts/check_targets`), and the scan-shift simulation on the final netlist
+  (it passes on the placed one).
 - The capture configuration of scan (test clock on both trees, `scan_en` = 0),
-  which the two sign-off modes do not time, has no timing run yet.
+  which the two sign-off modes do not time: `scripts/capture_sta` exists, and with
+  ideal clocks it shows 95 SRAM hold endpoints at -11.7 ps at FF, for the hold
+  repair after the tree.
 
 ## Tools
 
