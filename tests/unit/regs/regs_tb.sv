@@ -181,7 +181,8 @@ module regs_tb;
     int ref_edges;
     @(negedge pll_reset);
     ref_edges = 0;
-    while (pll_lock !== 1'b1 && pll_reset === 1'b0) begin
+    // The model holds lock high for its first 10 ps (power-on clear); that pulse is not a lock
+    while ((pll_lock !== 1'b1 || $realtime < 1.0) && pll_reset === 1'b0) begin
       @(posedge ref_clk);
       ref_edges++;
     end
@@ -201,7 +202,11 @@ module regs_tb;
     realtime first_edge;
     @(posedge pll_lock);
     lock_dropped = 1'b0;
-    @(posedge core_clk);
+    // A lock that falls before the first core edge (the model's power-on pulse) is not timed
+    @(posedge core_clk or negedge pll_lock);
+    if (pll_lock !== 1'b1) begin
+      continue;
+    end
     first_edge = $realtime;
     repeat (1000) @(posedge core_clk or negedge pll_lock);
     if (!lock_dropped) begin
