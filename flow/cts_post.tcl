@@ -60,6 +60,9 @@ foreach entry $::sram_clock_pins {
   [$inst findITerm $pin_name] connect [$block findNet $best]
 }
 
+# The PLL's clock pin as its LEF declares it
+$::pll_clock_mterm setSigType CLOCK
+
 # The forwarded clock's buffer back onto the root net
 foreach entry $::forwarded_clock_pins {
   lassign $entry inst_name pin_name net_name

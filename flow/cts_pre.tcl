@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
-# The forwarded clock port is taken off the tree too: with its output buffer on the root net the
-# tree builder stops with a crash while balancing macro and register latencies. The buffer input is
-# joined to the root again after the tree (cts_post.tcl), so core_clk_out is the root forwarded.
+# The forwarded clock's buffer is taken off the tree too, so that it is not clustered into a leaf of the
+# register tree. Its input is joined to the root again after the tree (cts_post.tcl), so core_clk_out
+# is the root clock forwarded through one buffer.
 set ::forwarded_clock_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] ne "core_clk_out"} {
@@ -49,3 +49,10 @@ if {[llength $::forwarded_clock_pins] != 1} {
   error "Clock tree: expected one buffer input ahead of core_clk_out, found [llength $::forwarded_clock_pins]"
 }
 puts "Clock tree: core_clk_out buffer held off the tree"
+
+# The PLL's clk_out is a CLOCK pin in its LEF, and odb finds no driver for a net whose only output is a
+# CLOCK pin. The latency balancer then reads the root net's missing port and crashes (signal 11), so
+# the pin is a SIGNAL pin while the tree is built and a CLOCK pin again afterwards (cts_post.tcl).
+set ::pll_clock_mterm [[[$block findInst u_pll] getMaster] findMTerm clk_out]
+$::pll_clock_mterm setSigType SIGNAL
+puts "Clock tree: PLL clk_out taken as a signal pin while the tree is built"

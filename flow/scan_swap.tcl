@@ -43,3 +43,9 @@ puts "Scan swap: $swapped flops now SDFH, $left other flops left"
 if {$left} {
   error "Flops without a scan twin are left in the netlist"
 }
+
+# Each swapped flop is a new instance, so the exceptions that named its pins lost them and would be
+# written out as blankets (a crossing bound on every path from the clock). The constraints are read
+# again on the new netlist before the stage writes its SDC.
+sta::clear_sta
+read_sdc $::env(LUNDY_SDC)
