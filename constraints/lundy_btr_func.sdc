@@ -106,9 +106,11 @@ foreach {from to} {hclk core core hclk} {
 
 # Scan ports
 # With scan_en at 0 the scan ports carry no data, and their budgets hold in shift mode. Here they are
-# clocked by core and bounded to one core period, which keeps the chain ends near their pins.
-set_input_delay -clock core 0 [get_ports scan_in*]
-set_output_delay -clock core 0 [get_ports scan_out*]
+# clocked by core from the mean register arrival, like every other port, and bounded to one core
+# period, which keeps the chain ends near their pins. Counted from the ideal edge instead, the scan
+# inputs would read a hold miss of a whole tree latency wherever the flow leaves scan_en free.
+set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 # Bound on the idle scan inputs
 set_max_delay $core_period -from [get_ports scan_in*]
 # Bound on the idle scan outputs
