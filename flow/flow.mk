@@ -70,3 +70,5 @@ check-floorplan-broken:
 	grep -q "is R90; only R0 and MY" $(FLOW_WORK)/broken_check.log
 	grep -q "lies in the PLL keep-out" $(FLOW_WORK)/broken_check.log
 	echo "check_floorplan failed the broken floorplan as it should"
+
+include flow/handoff.mk

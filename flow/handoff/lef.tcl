@@ -1,0 +1,4 @@
+# Abstract LEF of lundy_btr
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)

@@ -85,6 +85,35 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 `build/` is where every result goes; it may be a link to a folder outside the
 checkout. Flow stages rerun when the content of their inputs changes.
 
+### Hand-off views
+
+    make handoff               # every view below, into build/handoff
+    make handoff-gds           # lundy_btr.gds, the flow's 6_final.gds
+    make handoff-lef           # lundy_btr.lef, the abstract
+    make handoff-lib-ss        # lundy_btr_ss.lib, timing model at SS
+    make handoff-lib-tt        # lundy_btr_tt.lib, timing model at TT
+    make handoff-lib-ff        # lundy_btr_ff.lib, timing model at FF
+    make handoff-netlist       # lundy_btr.v, the gate netlist
+    make handoff-spef          # lundy_btr.spef, the flow's 6_final.spef
+    make handoff-sdc           # lundy_btr.sdc, the functional constraints as read on the block
+
+The views come from `HANDOFF_ODB`, by default the flow's `6_final.odb`, and
+the GDS and SPEF from the files of the same name beside it. ASAP7 has one RC
+set, so the one SPEF serves all three corners. Each timing model is written in
+an OpenROAD session of its own with that corner's Liberty only, and without the
+ports' driving cell, because `write_timing_model` would count it into every arc.
+
+No routed database exists yet. The LEF, the netlist, the three timing models
+and the SDC were tried on a copy of the clock-tree database (`4_cts.odb`), with
+parasitics estimated from the placement, once directly (`HANDOFF_SPEF=placement`)
+and once read from a SPEF of those estimates. The GDS and SPEF targets have not
+met a routed database. They were seen to stop with a message while
+`6_final.gds` and `6_final.spef` are missing. In the trial timing models only
+the ports that meet hclk registers have timing arcs (the AHB ports, `core_rst_n`
+and the ends of one scan chain). The core-domain ports are timed against the
+PLL's output, which `write_timing_model` cannot relate to a port. The trial
+abstract obstructs its whole bounding box, the notch included.
+
 ## Layout of the repository
 
 | Folder | Contents |
