@@ -27,7 +27,7 @@ lint:
 # Reference model and vectors
 
 vectors:
-	$(PYTHON) model/scenario.py --out tests/cases
+	$(PYTHON) model/scenario.py
 
 # Own simulation of the top-level bench
 

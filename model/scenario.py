@@ -605,7 +605,7 @@ class Core:
                 engine_load[carrier // 2] += len(blind.candidate_list(job.cces))
         high = dispatch + BLIND_OVERHEAD + max(engine_load) * CANDIDATE_EDGES * 64 // self.acs_units
         if sum(engine_load):
-            self.rounds.append((low, high, sum(engine_load)))
+            self.rounds.append((low, high, sum(engine_load), max(engine_load)))
         for carrier in close.jobs:
             self.buffer_free[carrier] = high
         self.schedule(high, low, "results", close, list(close.jobs))
@@ -649,18 +649,24 @@ class Core:
             values[REG_BURST_ERRORS + 16 * c] = self.burst_errors[c]
             values[REG_NOISE_FLOOR + 4 * c] = self.detectors[c].noise_floor() & 0xFFFF
         values[REG_DECODES] = min(0xFFFF, t.decodes)
-        candidates = self.round_candidates()
-        values[REG_BLIND_CYCLES] = None if candidates is None else candidates << 16
+        last = self.last_round()
+        values[REG_BLIND_CYCLES] = None if last is None else last[0] << 16 | self.round_floor(last[1])
         return values
 
-    def round_candidates(self):
-        # Candidates of the last round that dispatched any, or None when two rounds may finish in either order
+    def last_round(self):
+        # Candidates of the last round that dispatched any and those of its busier engine, or None when two
+        # rounds may finish in either order
         if not self.rounds:
-            return 0
+            return 0, 0
         rounds = sorted(self.rounds, key=lambda entry: entry[1])
         if len(rounds) > 1 and rounds[-2][1] >= rounds[-1][0]:
             return None
-        return rounds[-1][2]
+        return rounds[-1][2:]
+
+    def round_floor(self, busiest):
+        # Fewest edges a round can take: the busier engine runs its candidates back to back, each in three
+        # passes of 31 trellis steps at 64 / ACS_UNITS edges a step
+        return busiest * blind.PASSES * blind.BLOCK_BITS * 64 // self.acs_units
 
 
 class Burst:
@@ -809,9 +815,10 @@ class Run:
         if not error and size == 2 and transfer == 2:
             self.note_staging(address, value)
 
-    def ahb_read(self, address, expected=0, mask=MASK32, size=2, error=False):
-        self.command(OP_AHB_READ, mask << 64 | (1 if error else 0) << 56 | size << 48 | address << 32
-                     | (expected & MASK32))
+    def ahb_read(self, address, expected=0, mask=MASK32, size=2, error=False, low_at_least=0):
+        # low_at_least: a floor on the read's bits [15:0], which the mask leaves out
+        self.command(OP_AHB_READ, low_at_least << 96 | mask << 64 | (1 if error else 0) << 56 | size << 48
+                     | address << 32 | (expected & MASK32))
 
     def note_staging(self, address, value):
         if address == REG_TRACK_CFG:
@@ -860,11 +867,14 @@ class Run:
         self.command(OP_SNAPSHOT)
         for address, value in sorted(values.items()):
             mask = (masks or {}).get(address, MASK32)
+            floor = 0
             if address == REG_BLIND_CYCLES:
-                # The cycle count is held to its bound in the workload run only
+                # The candidate count exactly, and the cycle count no less than the round's floor; the
+                # workload run also holds the cycle count to the span seen at the ports
                 mask = 0 if value is None else 0xFFFF0000
+                floor = 0 if value is None else value & 0xFFFF
                 value = value or 0
-            self.ahb_read(address, value, mask)
+            self.ahb_read(address, value, mask, low_at_least=floor)
         self.command(OP_SYNC, self.sync_count)
         self.time = due + 400
         return values
@@ -1581,7 +1591,10 @@ between them, so the core must use the second. Carrier 3 starts in subframe 3, a
 four detector results that follow its enable. In subframe 4 carrier 1 stops in the middle
 of its symbol-1 burst and sends nothing else in that subframe, while the others carry on:
 its job fails at the next strobe, which falls inside symbol 11, and the other carriers'
-ENDs still come out.
+ENDs still come out. In subframe 6 all four carriers start bursts with L = 2, and the strobe
+of subframe 7 comes 260 edges into their symbol-1 bursts, while the demapper is still on the
+PCFICH of their jobs: every job fails there, one of them in the middle of its PCFICH phase. In
+subframe 7 every carrier must still decode its 1C, which ends the burst.
 """, enables=(1, 1, 1, 0))
     rng = run.rng
 
@@ -1611,6 +1624,12 @@ ENDs still come out.
     # The round that the strobe releases ends before the next symbol 0
     run.pause(BLIND_OVERHEAD + 12 * CANDIDATE_EDGES * 64 // acs_units())
     run.subframe(5, {1: burst_air(0, 6, 2, payload_with(8 + 4, rng), 4, 0, rnti=0x3333)})
+
+    # The strobe cuts the jobs of subframe 6 during their PCFICH phases, and a cut phase must not
+    # leave the demapper failing the jobs of subframe 7
+    run.subframe(6, {c: burst_air(0, 14, 2, payload_with(7, rng), 4, 4, rnti=0x3333, start=True) for c in range(4)},
+                 next_strobe=(1, 260))
+    run.subframe(7, {c: burst_air(0, 6, 3, payload_with(8 + 4, rng), 4, 0, rnti=0x3333) for c in range(4)})
     run.snapshot_check()
     return run
 

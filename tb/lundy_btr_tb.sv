@@ -1387,6 +1387,9 @@ module lundy_btr_tb;
         end else if (!error && ((value ^ line[31:0]) & line[95:64]) != 0) begin
           fail($sformatf("AHB read of %h: %h, expected %h under mask %h", line[43:32], value, line[31:0],
                          line[95:64]));
+        end else if (!error && value[15:0] < line[111:96]) begin
+          fail($sformatf("AHB read of %h: bits [15:0] read %0d, less than %0d", line[43:32], value[15:0],
+                         line[111:96]));
         end
       end
 

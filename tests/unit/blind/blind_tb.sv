@@ -96,21 +96,32 @@ module blind_tb #(
     logic [15:0] expected [4];
   } case_t;
 
+  typedef struct {
+    logic [3:0] subframe;
+    logic       half;
+    logic [3:0] mask;
+    logic [3:0] out;
+  } round_close_t;
+
   // Checking state
   logic [15:0] expected_result [int];
   logic [31:0] expected_verdict [2][$];
   logic [557:0] expected_sums [2][$];
+  logic [5:0]   expected_best [2][$];
   longint      cycle = 0;
   int          errors = 0;
   int          results_checked = 0;
   int          results_found = 0;
   int          verdicts_checked = 0;
   int          sums_checked = 0;
+  int          searches_checked = 0;
   int          carriers_failed = 0;
   longint      dispatch_cycle [$];
+  round_close_t round_closes [$];
   int          expected_candidates [$];
   longint      last_round_cycles = 0;
   int          rounds_checked = 0;
+  int          rounds_ended = 0;
   int          resets_checked = 0;
 
   always @(posedge clk) begin
@@ -188,6 +199,37 @@ module blind_tb #(
     end
   end
 
+  // State the traceback of every candidate starts from, after the last pass
+  for (genvar engine = 0; engine < 2; engine++) begin : g_search
+    logic       search_done;
+    logic [5:0] best_state;
+
+    if (engine == 0) begin : g_engine_0
+      assign search_done = dut.u_engine_0.search_done;
+      assign best_state = dut.u_engine_0.best_state;
+    end else begin : g_engine_1
+      assign search_done = dut.u_engine_1.search_done;
+      assign best_state = dut.u_engine_1.best_state;
+    end
+
+    always @(posedge clk) begin
+      if (rst_n && search_done) begin
+        if (expected_best[engine].size() == 0) begin
+          $display("BENCH FAIL engine %0d: best-state search without a candidate in the model", engine);
+          errors++;
+        end else begin
+          logic [5:0] model;
+          model = expected_best[engine].pop_front();
+          if (best_state != model) begin
+            $display("BENCH FAIL engine %0d best state %0d, model %0d", engine, best_state, model);
+            errors++;
+          end
+          searches_checked++;
+        end
+      end
+    end
+  end
+
   // Round figures against the bench's own count, from the dispatch edge to the last result
   always @(posedge clk) begin
     if (rst_n && dut.u_scheduler.dispatch) begin
@@ -210,6 +252,36 @@ module blind_tb #(
         last_round_cycles = measured;
         rounds_checked++;
       end
+    end
+  end
+
+  // A round runs to its last result: at round_done every carrier of the close has its result, the last
+  // one at this edge
+  always @(negedge clk) begin
+    logic completed_now;
+    completed_now = 1'b0;
+    if (rst_n && res_valid) begin
+      for (int k = 0; k < round_closes.size(); k++) begin
+        if (round_closes[k].subframe == res_subframe && round_closes[k].half == res_half
+            && round_closes[k].mask[res_carrier] && !round_closes[k].out[res_carrier]) begin
+          round_closes[k].out[res_carrier] = 1'b1;
+          completed_now = (k == 0) && (round_closes[k].out == round_closes[k].mask);
+          break;
+        end
+      end
+    end
+    if (rst_n && round_done && round_closes.size() != 0) begin
+      round_close_t head;
+      head = round_closes.pop_front();
+      if (head.out != head.mask) begin
+        $display("BENCH FAIL round of subframe %0d half %0d ended with results of carriers %b of %b",
+                 head.subframe, head.half, head.out, head.mask);
+        errors++;
+      end else if (head.mask != '0 && !completed_now) begin
+        $display("BENCH FAIL round of subframe %0d half %0d ended after its last result", head.subframe, head.half);
+        errors++;
+      end
+      rounds_ended++;
     end
   end
 
@@ -240,6 +312,7 @@ module blind_tb #(
           sums[32 * word +: 32] = take();
         end
         expected_sums[engine].push_back(sums[557:0]);
+        expected_best[engine].push_back(6'(take()));
       end
     end
   endtask
@@ -266,6 +339,7 @@ module blind_tb #(
       end
     end
     expected_candidates.push_back(candidates);
+    round_closes.push_back('{subframe: item.flags[7:4], half: item.flags[8], mask: item.flags[3:0], out: '0});
     @(negedge clk);
     close_valid = 1'b1;
     close_mask = item.flags[3:0];
@@ -344,7 +418,8 @@ module blind_tb #(
     int waited;
     waited = 0;
     while (expected_result.size() != 0 || expected_verdict[0].size() != 0 || expected_verdict[1].size() != 0
-           || expected_sums[0].size() != 0 || expected_sums[1].size() != 0 || expected_candidates.size() != 0) begin
+           || expected_sums[0].size() != 0 || expected_sums[1].size() != 0 || expected_candidates.size() != 0
+           || expected_best[0].size() != 0 || expected_best[1].size() != 0) begin
       @(negedge clk);
       waited++;
       if (waited > GROUP_TIMEOUT) begin
@@ -371,6 +446,9 @@ module blind_tb #(
     expected_sums[1].delete();
     expected_candidates.delete();
     dispatch_cycle.delete();
+    round_closes.delete();
+    expected_best[0].delete();
+    expected_best[1].delete();
     rst_n = 1'b1;
     for (int k = 0; k < 2000; k++) begin
       @(negedge clk);
@@ -450,10 +528,11 @@ module blind_tb #(
       end
     end
 
-    $display("cases %0d, results %0d (%0d found), candidate soft sums %0d, candidate verdicts %0d, rounds %0d, resets %0d, errors %0d, cycles %0d",
-             cases, results_checked, results_found, sums_checked, verdicts_checked, rounds_checked, resets_checked,
-             errors, cycle);
-    if (errors == 0 && measured > 1 && resets_checked > 0 && results_checked > 0 && verdicts_checked > 0 && sums_checked >= verdicts_checked) begin
+    $display("cases %0d, results %0d (%0d found), candidate soft sums %0d, candidate verdicts %0d, best states %0d, rounds %0d (%0d ended at their last result), resets %0d, errors %0d, cycles %0d",
+             cases, results_checked, results_found, sums_checked, verdicts_checked, searches_checked, rounds_checked,
+             rounds_ended, resets_checked, errors, cycle);
+    if (errors == 0 && measured > 1 && resets_checked > 0 && results_checked > 0 && verdicts_checked > 0
+        && sums_checked >= verdicts_checked && searches_checked >= verdicts_checked && rounds_ended == rounds_checked) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -117,6 +117,7 @@ def case_words(case):
         for detail in details:
             words.append((int(detail["pass"]) << 31) | detail["decoded"])
             words.extend(sum_words(detail["sums"]))
+            words.append(detail["best_state"])
     return words
 
 
