@@ -510,6 +510,14 @@ through routing, and otherwise a rectangle with the notch blocked for placement
 and on every layer. Note that scan insertion, the clock tree and repair add cell
 area after synthesis, so the placed utilization will be higher than 53%.
 
+The first synthesis at 16 ACS units gave 13,628.5 um2 of cells, and the macros
+measure 26,039.8 um2 in the database. The floorplan script solves the formula for
+the core inset by its 2.16 um margin and snaps the result to the rows and the M5
+grid: the die is 389.664 x 243.540 um with the notch's corner at
+(234.144, 134.190), so the notch is 155.520 x 109.350 um. The L then covers
+94,898.8 - 17,006.1 = 77,892.7 um2, the figure that becomes the ``die_area_um2``
+goal at RTL freeze, and its core of 75,175.9 um2 starts at 52.8% utilization.
+
 ::
 
    y=H  +-------------------------------+
@@ -540,7 +548,8 @@ and the two engine regions with their survivor SRAMs towards the south edge. The
 PLL sits in the southeast corner with its pins facing north. Its keep-out ring
 makes a 50 x 50 um hard placement blockage, with routing blockages on M1 to M7
 except the pin access lanes to the north, and the clock muxes sit just north of
-it. The cells of these units (about 38,000), the soft buffers, the survivor SRAMs
+it. The detailed router reaches a macro pin only through a via, so M6 stays open
+over the PLL's pin strip (its top 0.432 um), where each M5 pin takes its via. The cells of these units (about 38,000), the soft buffers, the survivor SRAMs
 and the PLL fill about 55% of the short leg, slightly more than the west part.
 
 .. list-table:: Pins by edge

@@ -151,13 +151,22 @@ foreach row [$block getRows] {
 }
 
 set tech [ord::get_db_tech]
-foreach layer_name {M1 M2 M3 M4 M6 M7} {
+foreach layer_name {M1 M2 M3 M4 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
     [to_dbu $box_xl] [to_dbu $box_yl] [to_dbu $box_xh] [to_dbu $box_yh]
 }
 
-set m5 [$tech findLayer M5]
+# The router reaches a macro pin only through a via, so M6 stays open over the PLL's pin strip, as in
+# its abstract, where each M5 pin takes the via up to its landing pad.
+set m6 [$tech findLayer M6]
 set pin_zone_y [expr {$pll_y + $pll_height - 0.432}]
+set pll_top [expr {$pll_y + $pll_height}]
+odb::dbObstruction_create $block $m6 [to_dbu $box_xl] [to_dbu $box_yl] [to_dbu $box_xh] [to_dbu $pin_zone_y]
+odb::dbObstruction_create $block $m6 [to_dbu $box_xl] [to_dbu $pll_top] [to_dbu $box_xh] [to_dbu $box_yh]
+odb::dbObstruction_create $block $m6 [to_dbu $box_xl] [to_dbu $pin_zone_y] [to_dbu $pll_x] [to_dbu $pll_top]
+odb::dbObstruction_create $block $m6 [to_dbu [expr {$pll_x + $pll_width}]] [to_dbu $pin_zone_y] [to_dbu $box_xh] [to_dbu $pll_top]
+
+set m5 [$tech findLayer M5]
 odb::dbObstruction_create $block $m5 [to_dbu $box_xl] [to_dbu $box_yl] [to_dbu $box_xh] [to_dbu $pin_zone_y]
 set lane_centres {}
 foreach mterm [[$pll getMaster] getMTerms] {

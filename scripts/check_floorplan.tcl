@@ -158,7 +158,16 @@ if {$pll eq ""} {
   if {!$blocked} {
     fail "no placement blockage covers the PLL keep-out"
   }
-  foreach layer_name {M1 M2 M3 M4 M6 M7} {
+  # M6 stays open over the PLL's pin strip (its top 0.432 um), so there the parts below and above it count
+  lassign $keepout keepout_xl keepout_yl keepout_xh keepout_yh
+  lassign [box_of $pll] pll_xl pll_yl pll_xh pll_yh
+  set strip_yl [expr {$pll_yh - 0.432}]
+  set parts {}
+  foreach layer_name {M1 M2 M3 M4 M7} {
+    lappend parts $layer_name $keepout
+  }
+  lappend parts M6 [list $keepout_xl $keepout_yl $keepout_xh $strip_yl] M6 [list $keepout_xl $pll_yh $keepout_xh $keepout_yh]
+  foreach {layer_name part} $parts {
     set covered 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
@@ -166,7 +175,7 @@ if {$pll eq ""} {
         continue
       }
       lassign [box_of $obstruction] xl yl xh yh
-      if {$xl <= [lindex $keepout 0] && $yl <= [lindex $keepout 1] && $xh >= [lindex $keepout 2] && $yh >= [lindex $keepout 3]} {
+      if {$xl <= [lindex $part 0] + 0.001 && $yl <= [lindex $part 1] + 0.001 && $xh >= [lindex $part 2] - 0.001 && $yh >= [lindex $part 3] - 0.001} {
         set covered 1
       }
     }

@@ -122,7 +122,9 @@ if {!$finished} {
 }
 
 # Signal wires, vias and port pins on M1-M7 over the PLL and its 5 um ring. Only M5 shapes of a PLL net
-# inside the 72 nm lane above that net's own pin are allowed, since the flow leaves exactly those lanes open.
+# inside the 72 nm lane above that net's own pin are allowed, since the flow leaves exactly those lanes
+# open, and M6 shapes of that net inside the PLL's pin strip (the top 0.432 um), where its pins take
+# their vias.
 set pll ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lundy_pll"} {
@@ -161,6 +163,8 @@ if {$pll eq ""} {
     }
     dict lappend lanes [[$iterm getNet] getName] \
       [list $layer [list [expr {$centre - $lane_half}] [$pin_box yMin] [expr {$centre + $lane_half}] [lindex $zone 3]]]
+    dict lappend lanes [[$iterm getNet] getName] \
+      [list M6 [list [$pll_box xMin] [expr {[$pll_box yMax] - round(0.432 * $dbu)}] [$pll_box xMax] [$pll_box yMax]]]
   }
   proc allowed {net_name layer box} {
     if {![dict exists $::lanes $net_name]} {

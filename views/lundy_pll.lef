@@ -173,7 +173,7 @@ MACRO lundy_pll
     LAYER M4 ;
       RECT 0.000 0.000 40.032 40.014 ;
     LAYER M6 ;
-      RECT 0.000 0.000 40.032 40.014 ;
+      RECT 0.000 0.000 40.032 39.582 ;
     LAYER M7 ;
       RECT 0.000 0.000 40.032 40.014 ;
     LAYER M5 ;
