@@ -83,8 +83,19 @@ test:
 ci:
 	bash .ci/run
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off: the flow to GDS, the command in both modes at every corner, then the project's own
+# scripts on the final database. Every step runs, and any failure fails the target.
+FINAL_ODB := build/flow/results/asap7/lundy_btr/base/6_final.odb
+
+signoff: finish
+	status=0
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1
+	scripts/check_targets $(FINAL_ODB) || status=1
+	scripts/scan_shift $(FINAL_ODB) || status=1
+	scripts/capture_sta $(FINAL_ODB) || status=1
+	scripts/reset_xcheck || status=1
+	scripts/check_pll_access || status=1
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/bench

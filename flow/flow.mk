@@ -42,8 +42,10 @@ cts: place
 grt: cts
 	flow/stage.sh grt cts -- do-5_1_grt
 
+# Detailed routing is most of the run, so it gets 12 threads; like every stage, it repeats exactly only
+# at the same count
 route: grt
-	flow/stage.sh route grt -- do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	FLOW_CORES=12 flow/stage.sh route grt -- do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	flow/stage.sh finish route $(FINISH_INPUTS) -- do-finish do-gds

@@ -94,3 +94,22 @@ synth stamp had been written by hand. The LEF is now an input of the synth
 stage, and the run recorded next is rebuilt from there.
 
 Not run here: global and detailed routing, sign-off.
+
+Global routing over the PLL lanes
+---------------------------------
+
+With pin access passing, global routing used 17% of the routing resources but
+kept 58 overflows after 30 extra iterations, every one of them in the gcells of
+the M5 lanes above the PLL (y = 42.18 to 45.03 um), each on a PLL net with a
+capacity of 0::
+
+   violation type: Vertical congestion
+     srcs: net:net283
+     comment: capacity:0 usage:1 overflow:1
+
+A lane was 72 nm wide around its track, so once the router added spacing to the
+obstructions on both sides the track counted as blocked. On a scratch copy of the
+failed database with the lanes widened to 120 nm, pin access found every PLL pin
+and global routing ended with no overflow (M5 at 9.2%, M6 at 19.3%). The lanes
+are now 120 nm wide, which still leaves no second track for another net, and the
+floorplan and every later stage are rebuilt with them.

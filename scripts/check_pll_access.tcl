@@ -40,7 +40,7 @@ foreach iterm [$pll getITerms] {
   lappend centres $centre
 }
 foreach centre [lsort -integer $centres] {
-  lappend edges [expr {$centre - 36}] [expr {$centre + 36}]
+  lappend edges [expr {$centre - 60}] [expr {$centre + 60}]
 }
 lappend edges $box_xh
 foreach {west east} $edges {
