@@ -10,9 +10,10 @@ descriptors to the demodulator, which reads the stored symbols back through a
 
 The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
 a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
-own Tcl hooks. **It is not signed off**: the design is placed, the clock tree
-could not yet be built (the tree builder crashes), and routing and the full
-sign-off run are still open (see below).
+own Tcl hooks. **It is not signed off.** The design is placed, its clock tree is
+built and timing is repaired at both corners; routing and the full sign-off run
+are in progress (see below). The design is one flat level, so its flat timing
+is the level's own timing.
 
 ![Placed lundy_btr](doc/images/layout.png)
 
@@ -21,18 +22,28 @@ the ring in two rows of eight macros in the west, the spine between them, the
 demapper, decoder and their memories in the short leg, the PLL in the southeast
 corner, and the notch for the FFT neighbour in the northeast.
 
+## RTL freeze
+
+The RTL is frozen at commit 620eec5 ("Keep a copy of the carrier enables beside
+the ingress claim logic"). The clock tree and repair runs after it closed timing
+without an RTL change. From here on, an RTL change needs a reason from a report,
+a review or a failing test, recorded in `runs/`. The outline that 53% starting
+utilization gives (a die of 77,892.7 um2, derived in `doc/plan.rst`) is the
+figure for the `die_area_um2` goal.
+
 ## Targets
 
 Figures come from the runs named beside them (`runs/`, with the commit of each
-in `runs/runs.rst`); bench figures come from `make bench` at the last commit. "Not run" means that no run has measured it yet.
+in `runs/runs.rst`); bench figures come from `make bench` at commit b080c2f.
+"Not run" means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | placed, ideal clocks, before repair: -47.7 ps (plan allows -51 ps at this stage) | place-2 |
-| hclk, setup at SS | 400 MHz, slack >= 0 | placed: +508.9 ps | place-1 |
-| hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
+| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | after the tree and repair, placement parasitics: -0.2 ps (one endpoint) | cts-1 |
+| hclk, setup at SS | 400 MHz, slack >= 0 | after the tree: +458 ps | cts-1 |
+| hold at SS and FF | slack >= 0 | after the tree and repair: +12.0 ps (8,487 hold buffers) | cts-1 |
 | SLVT share | at most 32% of cells | 25.9% of placed cells (`scripts/check_targets`) | place-2 |
-| starting utilization | 53% | 52.9% over the L core | place-2 |
+| starting utilization | 53% | 52.8% over the L core | cts-1 |
 | port budgets (RE 407 ps, read port and descriptors 509 ps, strobes 458 ps, AHB 1.25 ns) | as written in the SDC | sign-off early check passes on the placed database | place-1 |
 | read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | bench, workload |
 | 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | bench, workload |
@@ -48,24 +59,28 @@ The size is twice the estimate. Every unit came out above its planned count, and
 
 Closed: the specification (`doc/`), the reference model (`model/`), the full RTL
 with all 22 SRAM wrappers and the PLL views, the unit benches, the top-level
-testbench (twelve runs, all passing on the RTL in 18.7 s), line and branch
-coverage, mutants (28 of 30 and 16 of 20 caught), the four-state reset check, the
-scan-shift check on the placed netlist (16 chains, 14,375 flops), both SDCs, and a placed full-size database on the L
-floorplan with 16 scan chains.
+testbench (twelve runs, all passing on the RTL in 9.6 s), line and branch
+coverage (99.6% and 98.5%, in CI), mutants (28 of 30 and 18 of 20 caught; the
+survivors are listed in `tb/README.rst`), the four-state reset check, the
+scan-shift check on the placed netlist (16 chains, 14,375 flops), both SDCs, a
+placed full-size database on the L floorplan with 16 scan chains, and the clock
+tree with setup and hold repaired at both corners.
 
 Open, each with its figure in `signoff/pending` once measured:
 
-- The clock tree: `clock_tree_synthesis` stops with signal 11 in its latency
-  balancing (`runs/2026-12-22-place-2.rst`), so timing after the tree, hold repair,
-  the port-register window and every later stage are open. `signoff/pending`
-  lists each check this leaves open.
 - Routing, antennas, DRC, LVS, power and IR drop (VDDA's 2% by
   `scripts/check_targets`), and the scan-shift simulation on the final netlist
-  (it passes on the placed one).
+  (it passes on the placed one). Global routing first met two faults at the PLL,
+  now fixed (`runs/2026-12-22-cts-1.rst`).
+- The tree is not balanced across its gated branches (355 ps of setup skew
+  between a Viterbi engine's flops and its clock gate), which costs 8,487 hold
+  buffers, mostly on scan paths between branches and on SRAM inputs.
 - The capture configuration of scan (test clock on both trees, `scan_en` = 0),
-  which the two sign-off modes do not time: `scripts/capture_sta` exists, and with
-  ideal clocks it shows 95 SRAM hold endpoints at -11.7 ps at FF, for the hold
-  repair after the tree.
+  which the two sign-off modes do not time: `scripts/capture_sta` checks it on
+  the final database.
+- The AHB reset is timed as a synchronous input. Asserted asynchronously in the
+  middle of an APPLY handshake, it could meet the core's capture of the held
+  copy; the specification does not settle this case yet.
 
 ## Tools
 
