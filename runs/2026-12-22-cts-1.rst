@@ -113,3 +113,10 @@ failed database with the lanes widened to 120 nm, pin access found every PLL pin
 and global routing ended with no overflow (M5 at 9.2%, M6 at 19.3%). The lanes
 are now 120 nm wide, which still leaves no second track for another net, and the
 floorplan and every later stage are rebuilt with them.
+
+The rebuild placed slightly differently (8,759 hold buffers after the tree). Its
+global route ended with no overflow, the busiest layer being M2 at 31.4%, and no
+antenna violation. The repair at global route added 20 setup and 1,143 hold
+buffers and left setup at +0.6 ps and hold at +1.4 ps, with 16,206 um2 of cells
+(137,643 instances) and 10 nets over the slew limit by up to 1.7 ps. These are
+ORFS's figures with global-route parasitics, not sign-off's.

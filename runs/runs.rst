@@ -40,3 +40,21 @@ Runs
      - not run
      - not run
      - 14,484 placed
+   * - Clock tree 1 (``runs/2026-12-22-cts-1.rst``)
+     - "PLL lanes 120 nm wide"
+     - clock tree and repair; global routing overflowed at the PLL lanes before the fix
+     - -0.2 (after repair, placement parasitics)
+     - 0.0
+     - +12.0 (both corners)
+     - 58 (all in the PLL lanes), 0 on a scratch copy with 120 nm lanes
+     - not run
+     - 15,098 after the tree (8,759 hold buffers)
+   * - Global route 1 (``runs/2026-12-22-cts-1.rst``)
+     - "PLL lanes 120 nm wide"
+     - global route with repair; detailed routing started
+     - +0.6 (global-route parasitics)
+     - 0.0
+     - +1.4 (1,143 more hold buffers)
+     - 0
+     - not run
+     - 16,206
