@@ -117,16 +117,17 @@ whose run has not been made yet say so.
        in, before the tree and repair.
      - medium
      - About 52 x 52 um per engine, with the survivor SRAM beside it.
-     - Placement run, density of each engine region and ACS loop slack (not yet
-       judged)
+     - Global route 1: every path, the ACS loops included, meets setup with at
+       least +0.6 ps at the slow corner with global-route parasitics (ORFS's
+       figure). The density of each engine region is not yet judged
    * - R13
      - The read path has one spare cycle, not two, and only M6 runs west over
        the ring, so 16 unmuxed return buses would take most of its tracks.
      - medium
      - Each column muxes its four banks at the output stage, so 512 return wires
        cross in all. One spare cycle is stated.
-     - Workload run: ``read_latency`` 6 over every bank and column. Global-route
-       congestion over the ring is not yet run
+     - Workload run: ``read_latency`` 6 over every bank and column. Global
+       route 1: no overflow anywhere, M6 at 19.2% of its capacity over the die
    * - R14
      - VDD and VSS alternating on one 50 um array give each rail half the
        bumps, so the 3% limit had no margin.
