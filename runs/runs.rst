@@ -58,3 +58,12 @@ Runs
      - 0
      - not run
      - 16,206
+   * - Route 1 (``runs/2026-12-22-route-1.rst``)
+     - "GDS merge: the empty macro views as one regular expression"
+     - detailed route, fill, GDS
+     - see sign-off
+     - see sign-off
+     - see sign-off
+     - 0
+     - 61 routing violations, all at the PLL pins
+     - 16,206 before fill

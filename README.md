@@ -10,10 +10,10 @@ descriptors to the demodulator, which reads the stored symbols back through a
 
 The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
 a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
-own Tcl hooks. **It is not signed off.** The design is placed, its clock tree is
-built and timing is repaired at both corners; routing and the full sign-off run
-are in progress (see below). The design is one flat level, so its flat timing
-is the level's own timing.
+own Tcl hooks. **It is not signed off.** The full-size design is routed (commit
+89b2016, `runs/2026-12-22-route-1.rst`) with 61 routing violations left, all at
+the PLL's pins, whose fix is committed after that build and not yet built. The
+design is one flat level, so its flat timing is the level's own timing.
 
 ![Placed lundy_btr](doc/images/layout.png)
 
@@ -68,10 +68,14 @@ tree with setup and hold repaired at both corners.
 
 Open, each with its figure in `signoff/pending` once measured:
 
-- Routing, antennas, DRC, LVS, power and IR drop (VDDA's 2% by
-  `scripts/check_targets`), and the scan-shift simulation on the final netlist
-  (it passes on the placed one). Global routing first met two faults at the PLL,
-  now fixed (`runs/2026-12-22-cts-1.rst`).
+- Routing: 61 violations remain at the PLL's pin strip (M5 wide-metal
+  spacing to the lane obstructions and the abstract's pin gaps). Lanes and gaps
+  of 168 nm route clean in `scripts/check_pll_access`; the change is committed
+  but the design has not been rebuilt with it.
+- Sign-off's verdict on the routed database: antennas, DRC, LVS, power and IR
+  drop (VDDA's 2% by `scripts/check_targets`), timing with extracted parasitics,
+  and the scan-shift simulation on the final netlist (it passes on the placed
+  one).
 - The tree is not balanced across its gated branches (355 ps of setup skew
   between a Viterbi engine's flops and its clock gate), which costs 8,487 hold
   buffers, mostly on scan paths between branches and on SRAM inputs.
