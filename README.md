@@ -15,11 +15,12 @@ own Tcl hooks. **It is not signed off.** The full-size design is routed (commit
 the PLL's pins, whose fix is committed after that build and not yet built. The
 design is one flat level, so its flat timing is the level's own timing.
 
-![Placed lundy_btr](doc/images/layout.png)
+![Routed lundy_btr](doc/images/layout.png)
 
-The picture is the placed database of the run in `runs/2026-12-22-place-2.rst`:
-the ring in two rows of eight macros in the west, the spine between them, the
-demapper, decoder and their memories in the short leg, the PLL in the southeast
+The picture is the routed database of `runs/2026-12-22-route-1.rst` (made by
+`scripts/layout_picture`): the ring in two rows of eight macros in the west, the
+spine between them, the short leg with the demapper and decoders (under the
+filler cells) and their memories along the south edge, the PLL in the southeast
 corner, and the notch for the FFT neighbour in the northeast.
 
 ## RTL freeze
