@@ -123,8 +123,9 @@ foreach pair $pairs {
 
 # PLL keep-out
 # No cells on the PLL and its 5 um ring. No routing on M1-M7 there either, except the M5 lanes that
-# run north into the PLL pins. A lane is 120 nm wide, so that the global router counts its one track:
-# at 72 nm the track met both obstructions once spacing was added, and every PLL net overflowed.
+# run north into the PLL pins. A lane is 168 nm wide: M5 wants 72 nm between a wire and a wide shape,
+# and the router takes obstructions as wide, so the track needs 84 nm on either side. The PLL abstract
+# leaves the same gap around each pin.
 set keepout_box [list [expr {$pll_x - $keepout}] [expr {max(0, $pll_y - $keepout)}] \
   [expr {min($width, $pll_x + $pll_width + $keepout)}] [expr {$pll_y + $pll_height + $keepout}]]
 lassign $keepout_box box_xl box_yl box_xh box_yh
@@ -179,7 +180,7 @@ foreach mterm [[$pll getMaster] getMTerms] {
 }
 set lane_edges [list $box_xl]
 foreach lane_x [lsort -real $lane_centres] {
-  lappend lane_edges [expr {$lane_x - 0.060}] [expr {$lane_x + 0.060}]
+  lappend lane_edges [expr {$lane_x - 0.084}] [expr {$lane_x + 0.084}]
 }
 lappend lane_edges $box_xh
 foreach {lane_west lane_east} $lane_edges {

@@ -1,5 +1,5 @@
-# Pin access to the PLL abstract with the keep-out's obstructions around it: check_pll_access.tcl
-# Environment: PLL_LEF, the abstract to try.
+# Routes two PLL pins out through the keep-out's lanes: check_pll_access.tcl
+# Environment: PLL_LEF, the abstract to try, and LANE_HALF, the lane's half width in nm.
 
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -40,14 +40,18 @@ foreach iterm [$pll getITerms] {
   lappend centres $centre
 }
 foreach centre [lsort -integer $centres] {
-  lappend edges [expr {$centre - 60}] [expr {$centre + 60}]
+  lappend edges [expr {$centre - $::env(LANE_HALF)}] [expr {$centre + $::env(LANE_HALF)}]
 }
 lappend edges $box_xh
 foreach {west east} $edges {
   odb::dbObstruction_create $block $m5 $west $strip $east $box_yh
 }
 
+# Ports on the north edge above the two pins, so the routes must run up the lanes
+place_pin -pin_name p_ref_clk -layer M5 -location {12.012 59.9} -pin_size {0.024 0.2}
+place_pin -pin_name p_reset -layer M5 -location {14.412 59.9} -pin_size {0.024 0.2}
 set_routing_layers -signal M2-M7
-place_pins -hor_layers M4 -ver_layers M5
-pin_access
-puts "PLL ACCESS PASS"
+set_thread_count 4
+global_route
+detailed_route -output_drc $::env(DRC_REPORT)
+puts "PLL ROUTED"

@@ -122,7 +122,7 @@ if {!$finished} {
 }
 
 # Signal wires, vias and port pins on M1-M7 over the PLL and its 5 um ring. Only M5 shapes of a PLL net
-# inside the 120 nm lane above that net's own pin are allowed, since the flow leaves exactly those lanes
+# inside the 168 nm lane above that net's own pin are allowed, since the flow leaves exactly those lanes
 # open, and M6 shapes of that net inside the PLL's pin strip (the top 0.432 um), where its pins take
 # their vias.
 set pll ""
@@ -148,7 +148,7 @@ if {$pll eq ""} {
   set ring [expr {round(5.0 * $dbu)}]
   set zone [list [expr {[$pll_box xMin] - $ring}] [expr {[$pll_box yMin] - $ring}] \
     [expr {[$pll_box xMax] + $ring}] [expr {[$pll_box yMax] + $ring}]]
-  set lane_half [expr {round(0.060 * $dbu)}]
+  set lane_half [expr {round(0.084 * $dbu)}]
   set lanes [dict create]
   foreach iterm [$pll getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {

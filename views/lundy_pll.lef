@@ -178,23 +178,23 @@ MACRO lundy_pll
       RECT 0.000 0.000 40.032 40.014 ;
     LAYER M5 ;
       RECT 0.000 0.000 40.032 39.582 ;
-      RECT 0.000 39.582 1.992 40.014 ;
-      RECT 2.064 39.582 4.392 40.014 ;
-      RECT 4.464 39.582 6.792 40.014 ;
-      RECT 6.864 39.582 9.192 40.014 ;
-      RECT 9.264 39.582 11.592 40.014 ;
-      RECT 11.664 39.582 13.992 40.014 ;
-      RECT 14.064 39.582 16.392 40.014 ;
-      RECT 16.464 39.582 18.792 40.014 ;
-      RECT 18.864 39.582 21.192 40.014 ;
-      RECT 21.264 39.582 23.592 40.014 ;
-      RECT 23.664 39.582 25.992 40.014 ;
-      RECT 26.064 39.582 28.392 40.014 ;
-      RECT 28.464 39.582 30.792 40.014 ;
-      RECT 30.864 39.582 33.192 40.014 ;
-      RECT 33.264 39.582 35.592 40.014 ;
-      RECT 35.664 39.582 37.992 40.014 ;
-      RECT 38.064 39.582 40.032 40.014 ;
+      RECT 0.000 39.582 1.944 40.014 ;
+      RECT 2.112 39.582 4.344 40.014 ;
+      RECT 4.512 39.582 6.744 40.014 ;
+      RECT 6.912 39.582 9.144 40.014 ;
+      RECT 9.312 39.582 11.544 40.014 ;
+      RECT 11.712 39.582 13.944 40.014 ;
+      RECT 14.112 39.582 16.344 40.014 ;
+      RECT 16.512 39.582 18.744 40.014 ;
+      RECT 18.912 39.582 21.144 40.014 ;
+      RECT 21.312 39.582 23.544 40.014 ;
+      RECT 23.712 39.582 25.944 40.014 ;
+      RECT 26.112 39.582 28.344 40.014 ;
+      RECT 28.512 39.582 30.744 40.014 ;
+      RECT 30.912 39.582 33.144 40.014 ;
+      RECT 33.312 39.582 35.544 40.014 ;
+      RECT 35.712 39.582 37.944 40.014 ;
+      RECT 38.112 39.582 40.032 40.014 ;
   END
 END lundy_pll
 
