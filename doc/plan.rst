@@ -514,9 +514,11 @@ The first synthesis at 16 ACS units gave 13,628.5 um2 of cells, and the macros
 measure 26,039.8 um2 in the database. The floorplan script solves the formula for
 the core inset by its 2.16 um margin and snaps the result to the rows and the M5
 grid: the die is 389.664 x 243.540 um with the notch's corner at
-(234.144, 134.190), so the notch is 155.520 x 109.350 um. The L then covers
-94,898.8 - 17,006.1 = 77,892.7 um2, the figure that becomes the ``die_area_um2``
-goal at RTL freeze, and its core of 75,175.9 um2 starts at 52.8% utilization.
+(234.144, 134.190), so the notch is 155.520 x 109.350 um. The L covers
+94,898.8 - 17,006.1 = 77,892.7 um2, and its core of 75,175.9 um2 starts at 52.8%
+utilization. Sign-off reads ``die_area_um2`` from the die's outer box,
+389.664 x 243.540 = 94,898.8 um2, so that is the figure for the goal at RTL
+freeze.
 
 ::
 

@@ -67,3 +67,12 @@ Runs
      - 0
      - 61 routing violations, all at the PLL pins
      - 16,206 before fill
+   * - Sign-off 1 (``runs/2026-12-22-signoff-1.rst``)
+     - build of "GDS merge: the empty macro views as one regular expression"
+     - sign-off's checks in five groups, own scripts
+     - -3.97 (SS, extracted)
+     - -0.004
+     - -4.3 func (FF), -659 shift (SS)
+     - 0
+     - 88 routing violations, 1 DRC marker on 195 of 975 windows
+     - 15,770

@@ -184,26 +184,7 @@ if {$pll eq ""} {
     }
   }
 
-  # Signal wires in the keep-out belong to the PLL's own pins only
-  set pll_nets {}
-  foreach iterm [$pll getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend pll_nets [[$iterm getNet] getName]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire_box [[$net getWire] getBBox]
-    if {$wire_box eq "NULL"} {
-      continue
-    }
-    if {[overlap [list [um [$wire_box xMin]] [um [$wire_box yMin]] [um [$wire_box xMax]] [um [$wire_box yMax]]] $ring] && \
-        [$net getName] ni $pll_nets} {
-      fail "signal net [$net getName] is routed through the PLL keep-out"
-    }
-  }
+  # Signal wires over the keep-out are judged shape by shape in scripts/check_targets (keepout_wiring)
 }
 
 # Pins: each group on its edge and layers

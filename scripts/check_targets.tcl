@@ -162,7 +162,7 @@ if {$pll eq ""} {
       }
     }
     dict lappend lanes [[$iterm getNet] getName] \
-      [list $layer [list [expr {$centre - $lane_half}] [$pin_box yMin] [expr {$centre + $lane_half}] [lindex $zone 3]]]
+      [list $layer [list [expr {$centre - $lane_half}] [$pin_box yMin] [expr {$centre + $lane_half}] [[$block getDieArea] yMax]]]
     dict lappend lanes [[$iterm getNet] getName] \
       [list M6 [list [$pll_box xMin] [expr {[$pll_box yMax] - round(0.432 * $dbu)}] [$pll_box xMax] [$pll_box yMax]]]
   }

@@ -10,10 +10,12 @@ descriptors to the demodulator, which reads the stored symbols back through a
 
 The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
 a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
-own Tcl hooks. **It is not signed off.** The full-size design is routed (commit
-89b2016, `runs/2026-12-22-route-1.rst`) with 61 routing violations left, all at
-the PLL's pins, whose fix is committed after that build and not yet built. The
-design is one flat level, so its flat timing is the level's own timing.
+own Tcl hooks. **It is not signed off.** The full-size design is routed to GDS
+(build of commit 89b2016, `runs/2026-12-22-route-1.rst`) and sign-off's checks
+have run on it as separate groups (`runs/2026-12-22-signoff-1.rst`). The
+functional mode is within 5 ps of timing closure; the misses are listed below and
+in `signoff/pending`. The design is one flat level, so its flat timing is the
+level's own timing.
 
 ![Routed lundy_btr](doc/images/layout.png)
 
@@ -29,27 +31,31 @@ The RTL is frozen at commit 620eec5 ("Keep a copy of the carrier enables beside
 the ingress claim logic"). The clock tree and repair runs after it closed timing
 without an RTL change. From here on, an RTL change needs a reason from a report,
 a review or a failing test, recorded in `runs/`. The outline that 53% starting
-utilization gives (a die of 77,892.7 um2, derived in `doc/plan.rst`) is the
-figure for the `die_area_um2` goal.
+utilization gives is derived in `doc/plan.rst`: an L of 77,892.7 um2 in an outer
+box of 94,898.8 um2, which is the figure sign-off reads as `die_area_um2`.
 
 ## Targets
 
 Figures come from the runs named beside them (`runs/`, with the commit of each
-in `runs/runs.rst`); bench figures come from `make bench` at commit b080c2f.
-"Not run" means that no run has measured it yet.
+in `runs/runs.rst`). Sign-off figures are from the build of commit 89b2016
+(`runs/2026-12-22-signoff-1.rst`); bench figures come from `make bench` at commit
+b080c2f. "Not run" means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 983.04 MHz, slack >= 0 | after the tree and repair, placement parasitics: -0.2 ps (one endpoint) | cts-1 |
-| hclk, setup at SS | 400 MHz, slack >= 0 | after the tree: +458 ps | cts-1 |
-| hold at SS and FF | slack >= 0 | after the tree and repair: +12.0 ps (8,487 hold buffers) | cts-1 |
-| SLVT share | at most 32% of cells | 25.9% of placed cells (`scripts/check_targets`) | place-2 |
-| starting utilization | 53% | 52.8% over the L core | cts-1 |
-| port budgets (RE 407 ps, read port and descriptors 509 ps, strobes 458 ps, AHB 1.25 ns) | as written in the SDC | sign-off early check passes on the placed database | place-1 |
+| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | -3.97 ps, 1 endpoint (sign-off, extracted) | signoff-1 |
+| hold, func, SS and FF | slack >= 0 | -4.3 ps at FF on 7 SRAM address pins; -93 ps at `scan_out[15]` | signoff-1 |
+| hold, shift mode | slack >= 0 | -659 ps over 6,124 endpoints (hold is repaired in func only) | signoff-1 |
+| hclk, setup at SS | 400 MHz, slack >= 0 | met (sign-off's setup miss is the one core endpoint) | signoff-1 |
+| port registers against the mean | 5% of the period | met at every corner (sign-off clocks check) | signoff-1 |
+| clock-pin slew at TT | 60 ps | 140.9 ps on 20 of 14,378 pins | signoff-1 |
+| SLVT share | at most 32% of cells | 22.6% of 122,705 cells (`scripts/check_targets`) | signoff-1 |
+| starting utilization | 53% | 52.9% over the L core | signoff-1 |
+| static IR drop | 3% VDD and VSS, 2% VDDA | VSS 3.58%, VDD within 3%, VDDA 0.21% | signoff-1 |
+| PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`) | signoff-1 |
+| routing and DRC | no violation | 88 routing violations and 1 DRC marker, all at the PLL pin strip | route-1, signoff-1 |
 | read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | bench, workload |
 | 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | bench, workload |
-| static IR drop | 3% VDD and VSS, 2% VDDA | not run | |
-| PLL keep-out and VDDA in LVS | no instance, no signal wire, VDDA separate | no instance in the keep-out at placement; wires and LVS not run | place-2 |
 | size | about 50,000 cells (estimate) | 100,837 logic cells at 16 ACS units | place-1 |
 
 The size is twice the estimate. Every unit came out above its planned count, and
@@ -63,29 +69,37 @@ with all 22 SRAM wrappers and the PLL views, the unit benches, the top-level
 testbench (twelve runs, all passing on the RTL in 9.6 s), line and branch
 coverage (99.6% and 98.5%, in CI), mutants (28 of 30 and 18 of 20 caught; the
 survivors are listed in `tb/README.rst`), the four-state reset check, the
-scan-shift check on the placed netlist (16 chains, 14,375 flops), both SDCs, a
-placed full-size database on the L floorplan with 16 scan chains, and the clock
-tree with setup and hold repaired at both corners.
+scan-shift check on the final netlist (16 chains, 14,375 flops), both SDCs, the
+L floorplan with 16 scan chains, the clock tree, and a routed full-size GDS whose
+placement, grid, antennas, power, LVS, structure, equivalence, crossings and
+constraint checks pass in sign-off.
 
-Open, each with its figure in `signoff/pending` once measured:
+Open, each with its figure in `signoff/pending`:
 
-- Routing: 61 violations remain at the PLL's pin strip (M5 wide-metal
-  spacing to the lane obstructions and the abstract's pin gaps). Lanes and gaps
-  of 168 nm route clean in `scripts/check_pll_access`; the change is committed
-  but the design has not been rebuilt with it.
-- Sign-off's verdict on the routed database: antennas, DRC, LVS, power and IR
-  drop (VDDA's 2% by `scripts/check_targets`), timing with extracted parasitics,
-  and the scan-shift simulation on the final netlist (it passes on the placed
-  one).
+- Routing and DRC at the PLL's pin strip: M5 wants 72 nm between a wire and a
+  wide shape, and the lanes and the abstract's pin gaps were narrower. Lanes and
+  gaps of 168 nm are committed (977b9c7) and route clean in
+  `scripts/check_pll_access`, but the design has not been rebuilt with them.
+- Hold in the shift and capture configurations, where one test clock drives the
+  hclk tree (about 230 ps) and the core tree (about 550 ps): the flow repairs
+  hold only in the functional mode.
+- The last functional misses: one setup endpoint (-3.97 ps), seven SRAM address
+  pins at FF (-4.3 ps), and the hclk chain's end at `scan_out[15]`.
+- Clock-pin slew on 20 leaf pins, the unbuffered test clock into the core clock
+  mux, and no port buffer on `scan_in[12]` and `scan_out[12]`.
+- VSS drop of 3.58% near the soft buffers.
+- The RTL check pairs only part of the registers after synthesis merged some.
+- Sign-off's mutants, gatesim, goals, faults, levels and record checks did not
+  finish in the session that ran the others, and no whole `make signoff` run has
+  given its verdict yet.
 - The tree is not balanced across its gated branches (355 ps of setup skew
-  between a Viterbi engine's flops and its clock gate), which costs 8,487 hold
-  buffers, mostly on scan paths between branches and on SRAM inputs.
-- The capture configuration of scan (test clock on both trees, `scan_en` = 0),
-  which the two sign-off modes do not time: `scripts/capture_sta` checks it on
-  the final database.
+  between a Viterbi engine's flops and its clock gate), which costs about 9,900
+  hold buffers, mostly on scan paths between branches and on SRAM inputs.
 - The AHB reset is timed as a synchronous input. Asserted asynchronously in the
   middle of an APPLY handshake, it could meet the core's capture of the held
   copy; the specification does not settle this case yet.
+- CI runs the test command in about an hour, against an aim of 20 minutes,
+  mostly in synthesis and placement.
 
 ## Tools
 
