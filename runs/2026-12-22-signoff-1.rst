@@ -51,8 +51,14 @@ nothing left to excuse.
    * - rtl
      - 60 registers differ and 1,592 have no partner after synthesis merged or
        renamed them; all 200 outputs are proved equal
-   * - mutants, gatesim, goals, faults, levels, record
-     - not finished when this record was written
+   * - gatesim, mutants, goals
+     - pass (the bench on the synthesized and final netlists from random starts
+       and all ones; 28 of 30 and 18 of 20 mutants; 1,155 blind cycles scaled to
+       64 ACS units, read latency 6)
+   * - faults, levels, rebuilt
+     - not applicable (none listed, no hardened block)
+   * - record
+     - open: no ``runs/signoff.csv`` yet
 
 The functional mode is within a few picoseconds of closing. The shift and
 capture configurations are not: with the test clock on both trees, the hclk tree

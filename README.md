@@ -71,8 +71,8 @@ coverage (99.6% and 98.5%, in CI), mutants (28 of 30 and 18 of 20 caught; the
 survivors are listed in `tb/README.rst`), the four-state reset check, the
 scan-shift check on the final netlist (16 chains, 14,375 flops), both SDCs, the
 L floorplan with 16 scan chains, the clock tree, and a routed full-size GDS whose
-placement, grid, antennas, power, LVS, structure, equivalence, crossings and
-constraint checks pass in sign-off.
+placement, grid, antennas, power, LVS, gate-level simulation, structure,
+equivalence, crossings, goals and constraint checks pass in sign-off.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -89,9 +89,8 @@ Open, each with its figure in `signoff/pending`:
   mux, and no port buffer on `scan_in[12]` and `scan_out[12]`.
 - VSS drop of 3.58% near the soft buffers.
 - The RTL check pairs only part of the registers after synthesis merged some.
-- Sign-off's mutants, gatesim, goals, faults, levels and record checks did not
-  finish in the session that ran the others, and no whole `make signoff` run has
-  given its verdict yet.
+- No whole `make signoff` run has given its verdict yet: the checks ran as five
+  groups side by side, so `runs/signoff.csv` (the record check) does not exist.
 - The tree is not balanced across its gated branches (355 ps of setup skew
   between a Viterbi engine's flops and its clock gate), which costs about 9,900
   hold buffers, mostly on scan paths between branches and on SRAM inputs.
