@@ -45,7 +45,10 @@ foreach port [all_outputs] {
     lappend functional_outputs $port
   }
 }
-set_input_delay -clock test 0 $functional_inputs
+# Like every other port, the functional inputs count from the mean register arrival, so that their hold
+# check reads the skew to the register and not the whole tree latency. The outputs keep the ideal edge:
+# the bus outputs leave the hclk tree, whose registers the test clock reaches well before the mean.
+set_input_delay {*}$test_outside 0 $functional_inputs
 set_output_delay -clock test 0 $functional_outputs
 # Bound on the functional inputs
 set_max_delay $test_period -from $functional_inputs

@@ -109,8 +109,18 @@ foreach {from to} {hclk core core hclk} {
 # clocked by core from the mean register arrival, like every other port, and bounded to one core
 # period, which keeps the chain ends near their pins. Counted from the ideal edge instead, the scan
 # inputs would read a hold miss of a whole tree latency wherever the flow leaves scan_en free.
+# A scan output leaves from the last register of its chain, and each chain lies on one tree, so a chain
+# on the hclk tree is timed against hclk.
 set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+foreach port [get_ports scan_out*] {
+  set port_outside $core_outside
+  foreach start [get_fanin -to $port -flat -startpoints_only] {
+    if {"hclk" in [lmap clock [get_property $start clocks] {get_name $clock}]} {
+      set port_outside $hclk_outside
+    }
+  }
+  set_output_delay {*}$port_outside 0 $port
+}
 # Bound on the idle scan inputs
 set_max_delay $core_period -from [get_ports scan_in*]
 # Bound on the idle scan outputs

@@ -589,6 +589,11 @@ VDD and VSS use M1 and M2 rails, M5 and M6 straps over logic and macros (macro
 grids reach the SRAMs' M4 pins), and an M8 and M9 mesh. We assume a bump array
 with VDD and VSS each on a 50 um lattice, the two lattices offset by half a pitch,
 with 16 um pads, and each pad is taken as source points on the M9 straps under it.
+The rows are 25 um apart and alternate between the nets. Ten rows fit whole pads
+on the 243.5 um height, centred with 9.3 um to spare at each edge, so each net has
+five rows and a row within 35 um of the south edge, where the SRAMs draw most.
+With nine rows, VSS had four and none below 46 um, and its drop near the soft
+buffers was 3.58%.
 The PLL's LEF puts VDD, VSS and VDDA as M8 bars, so the block's M8 straps stop at
 the PLL edge and its M9 straps drop onto the bars. VDDA has its own two bumps over
 the PLL and its keep-out ring, where no logic draws current, and its own M9 straps

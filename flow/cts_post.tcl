@@ -27,7 +27,9 @@ proc clock_root {net} {
   }
 }
 
-# Each SRAM clock pin joins the leaf net of the nearest register on the same tree
+# Each SRAM gets a leaf of its own: a copy of the leaf driver of the nearest register on the same tree,
+# on that driver's input net and beside the SRAM's clock pin. Joined to the register's leaf net itself,
+# an SRAM's pins and the wire to them broke the clock slew limit at the leaf's far registers.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -37,10 +39,17 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend leaves [list [[clock_root [$clock getNet]] getName] $x $y [[$clock getNet] getName]]
 }
+set sram_leaves {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
   set inst [$block findInst $inst_name]
-  lassign [$inst getLocation] sram_x sram_y
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[dict exists $sram_leaves $inst_name $root_name]} {
+    [$inst findITerm $pin_name] connect [$block findNet [dict get $sram_leaves $inst_name $root_name]]
+    continue
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -48,7 +57,7 @@ foreach entry $::sram_clock_pins {
     if {$root ne $root_name} {
       continue
     }
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_net
       set best_distance $distance
@@ -57,7 +66,55 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "No register on the tree of $root_name for $inst_name/$pin_name"
   }
-  [$inst findITerm $pin_name] connect [$block findNet $best]
+  set leaf_net [$block findNet $best]
+  set driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set driver_input ""
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver_input [$iterm getNet]
+      }
+    }
+  }
+  if {$driver_input eq ""} {
+    # A leaf driven by a clock gate: the pin joins the leaf itself
+    [$inst findITerm $pin_name] connect $leaf_net
+    dict set sram_leaves $inst_name $root_name $best
+    puts "Clock tree: $inst_name/$pin_name joins $best"
+    continue
+  }
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set own_net [odb::dbNet_create $block "${name}_net"]
+  $own_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $driver_input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $own_net
+    }
+  }
+  [$inst findITerm $pin_name] connect $own_net
+  # Beside the pin, outside the macro on the pin's side; detailed placement legalizes it
+  set macro_box [$inst getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $width - $height}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $height}]
+  }
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - $width)}]
+  $buffer setLocation $buffer_x [expr {$pin_y - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set sram_leaves $inst_name $root_name [$own_net getName]
+  puts "Clock tree: $inst_name/$pin_name on its own leaf beside [$driver getName]"
 }
 
 # The PLL's clock pin as its LEF declares it
@@ -74,5 +131,56 @@ set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# Clock mux selects
+# Each clock mux is an AND-OR of its two clocks, and its inverted select reaches the OR gate from an
+# inverter that placement leaves beside the test_mode pin, while the tree builder takes the OR gate to
+# the tree's centre. That net is constant in every mode, so neither buffer_ports nor repair_design
+# buffers it, and across the die its slew broke the limit. Each such net longer than 40 um gets a
+# stronger inverter and a buffer midway.
+set select_inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+set select_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$select_inverter eq "NULL" || $select_buffer eq "NULL"} {
+  error "Clock tree: no INVx3_ASAP7_75t_R or BUFx4f_ASAP7_75t_R for the clock mux selects"
+}
+set dbu [$block getDbUnitsPerMicron]
+set select_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_core_clock_mux|u_hclk_mux)/} [$inst getName] -> mux] || ![regexp {^INV} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "Clock tree: the select inverter [$inst getName] drives [llength $loads] pins, not one"
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$length <= 40} {
+    continue
+  }
+  $inst swapMaster $select_inverter
+  set buffer [odb::dbInst_create $block $select_buffer "${mux}_select_buffer"]
+  set far [odb::dbNet_create $block "${mux}_select_far"]
+  [lindex $loads 0] disconnect
+  [lindex $loads 0] connect $far
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr select_buffers
+  puts [format "Clock tree: %s select net %.0f um long, buffered midway" $mux $length]
+}
+
 detailed_placement
 check_placement -verbose

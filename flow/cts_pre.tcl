@@ -56,3 +56,4 @@ puts "Clock tree: core_clk_out buffer held off the tree"
 set ::pll_clock_mterm [[[$block findInst u_pll] getMaster] findMTerm clk_out]
 $::pll_clock_mterm setSigType SIGNAL
 puts "Clock tree: PLL clk_out taken as a signal pin while the tree is built"
+

@@ -18,7 +18,7 @@ SYNTH_INPUTS := flow/flow.sdc flow/layer_rc.tcl $(wildcard constraints/*.sdc) vi
 FLOORPLAN_INPUTS := flow/stages/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_pll.tcl
 PLACE_INPUTS := flow/stages/place.mk flow/scan_stitch.tcl
-CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
 FINISH_INPUTS := flow/stages/finish.mk flow/final_report_pre.tcl
 
 .PHONY: netlist synth floorplan place cts grt route finish
@@ -37,7 +37,7 @@ place: floorplan
 	flow/stage.sh place floorplan $(PLACE_INPUTS) -- do-place
 
 cts: place
-	flow/stage.sh cts place $(CTS_INPUTS) -- do-cts
+	flow/stage.sh cts place $(CTS_INPUTS) -- do-4_1_cts run do-4_cts
 
 grt: cts
 	flow/stage.sh grt cts -- do-5_1_grt

@@ -18,11 +18,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 
 # Standard-cell grid
-# The M8 and M9 mesh has VDD and VSS straps 12.5 um apart, 25 um for each net, under the 50 um bump lattices.
-# pdngen cannot join M6 to M8 directly (PDN-0179, channel repair fails), so thin M7 straps lie under the M9
-# straps to carry the via stacks.
-set mesh_pitch 25.0
-set mesh_width 1.6
+# The M8 and M9 mesh has VDD and VSS straps of 2 um (pdngen's widest) 6.25 um apart, 12.5 um for each net.
+# M8 and M9 are thin (0.4 ohm a square): with 1.6 um straps 25 um apart, the SRAM row along the south edge
+# saw 3.6% of drop on VSS. pdngen cannot join M6 to M8 directly (PDN-0179, channel repair fails), so thin
+# M7 straps lie under every other M9 strap to carry the via stacks.
+set mesh_pitch 12.5
+set mesh_width 2.0
 set mesh_offset 4.0
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -30,7 +31,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] \
-  -pitch $mesh_pitch -offset [expr {$mesh_offset + 0.528}] -nets {VDD VSS}
+  -pitch [expr {2 * $mesh_pitch}] -offset [expr {$mesh_offset + $mesh_width / 2 - 0.272}] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \

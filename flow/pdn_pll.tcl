@@ -34,7 +34,7 @@ foreach mterm [[$pll getMaster] getMTerms] {
   }
 }
 
-# Mesh straps over the PLL, and a 1.6 um M8-M9 via from the mesh to copy
+# Mesh straps over the PLL, and an M8-M9 via of the mesh
 set straps {}
 set mesh_via ""
 foreach net_name {VDD VSS} {
@@ -56,10 +56,23 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {$mesh_via eq ""} {
-  error "No M8-M9 via in the mesh to copy"
+if {$mesh_via eq "" || ![$mesh_via hasParams]} {
+  error "No generated M8-M9 via in the mesh to copy"
 }
-set ::pll_mesh_via $mesh_via
+
+# The mesh's vias are as wide as its straps, and the PLL's bars are 1.6 um tall, so the drops use a copy
+# with as many cuts as fit 1.6 um
+set params [$mesh_via getViaParams]
+set drop_size [expr {round(1.6 * $dbu)}]
+set enclosure [expr {max([$params getXBottomEnclosure], [$params getYBottomEnclosure], [$params getXTopEnclosure], [$params getYTopEnclosure])}]
+set cuts [expr {($drop_size - 2 * $enclosure + [$params getXCutSpacing]) / ([$params getXCutSize] + [$params getXCutSpacing])}]
+$params setNumCutRows $cuts
+$params setNumCutCols $cuts
+set ::pll_mesh_via [odb::dbVia_create $block pll_via8_9_drop]
+$::pll_mesh_via setViaGenerateRule [$mesh_via getViaGenerateRule]
+$::pll_mesh_via setViaParams $params
+puts "PLL supplies: drop via of $cuts x $cuts cuts, [expr {([[$::pll_mesh_via getBBox] xMax] - [[$::pll_mesh_via getBBox] xMin]) / double($dbu)}] um wide"
+
 
 proc drop_vias {net_name strap_west strap_east swire} {
   set count 0

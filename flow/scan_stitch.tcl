@@ -175,26 +175,52 @@ proc net_of {iterm name} {
   return $net
 }
 
-# Stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out
+# Port buffers
+# buffer_ports ran before the chains existed, when scan_in was open and scan_out tied low, so each scan
+# port gets its buffer here, beside its pin; detailed placement legalizes it.
+set ::port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$::port_buffer_master eq "NULL"} {
+  error "Scan: no BUFx2_ASAP7_75t_R for the scan port buffers"
+}
+proc port_buffer {bterm name input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::port_buffer_master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  # Beside the pin, inside the core
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Stitch: scan_in -> buffer -> SI ... QN -> SI ... QN -> buffer -> scan_out
 set chains [concat [cut_chains $core_units $core_chains] [cut_chains $hclk_units $hclk_chains]]
 set chain_index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain_index"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain_index"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_${chain_index}_buffered"]
+  port_buffer $scan_in "scan_in_buffer_$chain_index" $port_net $previous
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
   }
 
-  # The RTL ties scan_out low; the last flop replaces the tie
+  # The RTL ties scan_out low; the last flop, through the port buffer, replaces the tie
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain_index}_buffered"]
+  $scan_out connect $port_net
+  port_buffer $scan_out "scan_out_buffer_$chain_index" $previous $port_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tie_net getITerms] {

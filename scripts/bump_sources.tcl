@@ -86,10 +86,11 @@ foreach strap $straps(VDDA) fraction {0.25 0.75} {
 # VDD and VSS lattices
 # Each net's bumps lie on a 50 um lattice, and the VSS lattice is offset from the VDD one by half a
 # pitch in both directions. The VDD lattice sits 6.25 um east of the VDD straps, so that every 16 um
-# pad of either net covers one strap of its own net (the straps of a net are 25 um apart). The rows
-# are centred on the die's height.
+# pad of either net covers at least one strap of its own net (the straps of a net are 12.5 um apart). As many
+# rows as fit whole pads on the die are centred on its height: with an even count each net has as many
+# rows as the other, and both have a row within 40 um of the bottom edge, where the SRAMs draw most.
 set x_origin [expr {[lindex $straps(VDD) 0 0] + $pitch / 8}]
-set rows [expr {int(floor($die_height / ($pitch / 2)))}]
+set rows [expr {int(floor(($die_height - $pad) / ($pitch / 2))) + 1}]
 set y_origin [expr {($die_height - ($rows - 1) * $pitch / 2) / 2}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set lattice_pads {}
