@@ -391,7 +391,9 @@ hclk reset never stops the core clock. We model ``clk_out`` as held low until
 
 The core tree is built by the tree builder from the output of
 ``u_core_clock_mux``, gated nets included. SRAM clock pins are taken off the macro
-tree and hung on the register tree, port registers sit on no clock gate, and
+tree and hung on the register tree, each SRAM on a leaf buffer of its own beside
+its clock pin, driven from the same net as the nearest register's leaf. Port
+registers sit on no clock gate, and
 clock gates sit with their register groups. Flops and clock buffers are LVT, and
 the tree is routed on M5 to M7 with a non-default rule. The hclk tree covers the
 register file only. Clock gates are placed on each Viterbi engine, the demapper
@@ -432,6 +434,16 @@ and hclk domains, which are asynchronous crossings in func, become ordinary
 single-clock paths at 10 ns. Sign-off times func and shift only, so we time
 capture with our own STA script, and the mode stays on the pending list until
 that script has run clean.
+
+Under ``test_clk`` the hclk tree (about 230 ps at SS) is reached about 340 ps
+before the core tree, so every path from the register file into the core fails
+hold by about that much, and the functional constraints cannot see it. The flow
+therefore repairs hold a second time after the tree, in a session of its own
+with the shift constraints. Its buffers land on the configuration crossing and
+on port paths, which func bounds as crossings or does not use. In shift and
+capture the functional inputs count from the mean register arrival, like every
+port in func. The outputs keep the ideal edge, because the bus outputs leave the
+hclk tree.
 
 ``core_rst_n`` reaches the core through ``u_core_reset_sync``. While the PLL is
 locked both of its edges pass a two-flop synchronizer and a release stage, so

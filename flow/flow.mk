@@ -21,7 +21,7 @@ PLACE_INPUTS := flow/stages/place.mk flow/scan_stitch.tcl
 CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl
 FINISH_INPUTS := flow/stages/finish.mk flow/final_report_pre.tcl
 
-.PHONY: netlist synth floorplan place cts grt route finish
+.PHONY: netlist synth floorplan place cts grt route eco finish
 
 # Yosys, then the database with its constraints, so that an SDC change does not synthesize again
 netlist:
@@ -47,8 +47,12 @@ grt: cts
 route: grt
 	FLOW_CORES=12 flow/stage.sh route grt -- do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish: route
-	flow/stage.sh finish route $(FINISH_INPUTS) -- do-finish do-gds
+# Timing ECO on the routed database (flow/eco.tcl), read back by the finish stage
+eco: route
+	FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco.tcl) flow/stage.sh eco route flow/eco.tcl -- run
+
+finish: eco
+	flow/stage.sh finish eco $(FINISH_INPUTS) -- do-finish do-gds
 
 # Floorplan and scan targets of the placed design, in both modes
 CHECK_FLOORPLAN := CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

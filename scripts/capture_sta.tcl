@@ -86,21 +86,6 @@ if {$::clock_tree_built} {
 
 # Registers and macros on each tree, found forward from the clock mux outputs through buffers,
 # inverters and clock gates
-proc mux_output {prefix} {
-  foreach cell [get_cells -quiet $prefix/*] {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-        if {![string match $prefix/* [get_full_name $load]]} {
-          return $pin
-        }
-      }
-      foreach port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-        return $pin
-      }
-    }
-  }
-  return ""
-}
 proc tree_sinks {root} {
   set sinks [dict create]
   set drivers [list $root]
@@ -124,6 +109,35 @@ proc tree_sinks {root} {
   }
   return $sinks
 }
+
+# The mux output is the output of a mux cell that leaves the mux and reaches the most registers; the
+# select inverter's output leaves it too, through its buffer
+proc mux_output {prefix} {
+  set best ""
+  set best_count 0
+  foreach cell [get_cells -quiet $prefix/*] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set leaves 0
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        if {![string match $prefix/* [get_full_name $load]]} {
+          set leaves 1
+        }
+      }
+      if {[llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]]} {
+        set leaves 1
+      }
+      if {!$leaves} {
+        continue
+      }
+      set count [dict size [tree_sinks $pin]]
+      if {$best eq "" || $count > $best_count} {
+        set best $pin
+        set best_count $count
+      }
+    }
+  }
+  return $best
+}
 set core_root [mux_output u_core_clock_mux]
 set hclk_root [mux_output u_hclk_mux]
 if {$core_root eq "" || $hclk_root eq ""} {
@@ -132,6 +146,10 @@ if {$core_root eq "" || $hclk_root eq ""} {
 }
 set core_sinks [tree_sinks $core_root]
 set hclk_sinks [tree_sinks $hclk_root]
+if {![dict size $core_sinks] || ![dict size $hclk_sinks]} {
+  say "CAPTURE ERROR a clock tree reaches no register (core: [dict size $core_sinks], hclk: [dict size $hclk_sinks])"
+  exit 2
+}
 section "Clock trees ($corner)"
 say "core tree from [get_full_name $core_root]: [dict size $core_sinks] registers and macros"
 say "hclk tree from [get_full_name $hclk_root]: [dict size $hclk_sinks] registers and macros"
