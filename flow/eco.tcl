@@ -1,12 +1,12 @@
 # Timing ECO on the routed database
 # The flow last repaired timing at global route, and the extracted wires move slack by a few picoseconds
 # either way. This round mends what extraction shows by threshold swaps only: the ASAP7 flavours of a
-# cell share its outline and pins, so no cell moves and no wire changes. It starts from the router's
-# output each time and writes the database that the finish stage reads.
+# cell share its outline and pins, so no cell moves and no wire changes. The swaps are made with
+# replace_cell, because repair_timing's own swaps deleted the routing of the nets they touched. It
+# starts from the router's output each time and writes the database that the finish stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -20,45 +20,41 @@ puts "ECO: before"
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup: faster flavours
+# Margins in ps: what a swap must reach, and what the other check must keep at every pin of the cell
+set setup_target 2
+set hold_target 3
+set setup_spare 40
+set hold_spare 20
+
+# A swap changes the graph, so path objects are never kept across one; pins and instances are.
+# A swap is never undone: after a swap back, the session's figures were wrong.
 # A swap marks the cell's nets for the global router, which needs its incremental mode open for that.
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_buffering -skip_size_down -match_cell_footprint -verbose
 
-# Hold: slower flavours
-# Each failing path's cells are swapped to the next slower flavour, nearest the endpoint first. A swap
-# is made only where setup at every pin of the cell has 40 ps to spare, well above what one slower flavour
-# costs, and never undone. After the swaps this session reports a setup miss of about 1 ns that a
-# fresh session on the written database does not show, so the figures after it are only indicative.
-set hold_margin 3
-set setup_margin 40
-proc slower {master} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[regsub "_ASAP7_75t${from}\$" $master "_ASAP7_75t${to}" name]} {
-      return $name
-    }
+proc flavour {master direction} {
+  set order {_R _L _SL}
+  if {![regexp {^(.*_ASAP7_75t)(_R|_L|_SL)$} $master -> stem flavour]} {
+    return ""
   }
-  return ""
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
 }
-proc endpoint_hold {pin} {
-  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+
+proc end_slack {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
   if {![llength $paths]} {
     return 1e9
   }
   return [get_property [lindex $paths 0] slack]
 }
-# Path objects do not outlive a swap, so only pins and instances are kept.
-set endpoints {}
-foreach end_path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  lappend endpoints [get_property $end_path endpoint]
-}
-set swapped 0
-set unmended {}
-foreach endpoint $endpoints {
+
+# Cells of the worst path to an endpoint, from the launching register on, nearest the endpoint first
+proc path_cells {endpoint delay} {
   set cells {}
-  # Data path cells from the launching register on; the clock tree and the capturing register stay
-  foreach path [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] {
+  foreach path [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1] {
     set start [get_property $path startpoint]
     set on_data 0
     foreach point [get_property $path points] {
@@ -75,35 +71,87 @@ foreach endpoint $endpoints {
       }
     }
   }
-  foreach cell $cells {
-    if {[endpoint_hold $endpoint] >= $hold_margin} {
-      break
+  return $cells
+}
+
+proc cell_slack {cell property} {
+  return [tcl::mathfunc::min 1e9 {*}[lmap pin [get_pins -of_objects $cell] {get_property $pin $property}]]
+}
+
+# Swaps the cells of each endpoint's path one flavour at a time until the endpoint meets its target.
+# check: setup or hold; spare: the slack that the other check must keep at the cell's pins.
+proc mend {endpoints check target spare {allowed {}}} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set direction [expr {$check eq "setup" ? "faster" : "slower"}]
+  set other [expr {$check eq "setup" ? "slack_min" : "slack_max"}]
+  set swaps 0
+  set unmended {}
+  foreach endpoint $endpoints {
+    foreach cell [path_cells $endpoint $delay] {
+      if {[end_slack $endpoint $delay] >= $target} {
+        break
+      }
+      if {[llength $allowed] && ![dict exists $allowed [get_full_name $cell]]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      while {[set next [flavour $master $direction]] ne ""} {
+        set library_cell [get_lib_cells -quiet */$next]
+        set kept [cell_slack $cell $other]
+        if {![llength $library_cell] || $kept < $spare} {
+          break
+        }
+        replace_cell $cell [lindex $library_cell 0]
+        incr swaps
+        puts "ECO: $check [get_full_name $cell] $master -> $next, [string range $other 6 end] slack before [format %.1f $kept] ps"
+        set master $next
+        if {[end_slack $endpoint $delay] >= $target} {
+          break
+        }
+      }
     }
-    set master [get_property $cell ref_name]
-    while {[set next [slower $master]] ne ""} {
-      set library_cell [get_lib_cells -quiet */$next]
-      set setup [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell] {get_property $pin slack_max}]]
-      if {![llength $library_cell] || $setup < $setup_margin} {
-        break
-      }
-      replace_cell $cell [lindex $library_cell 0]
-      incr swapped
-      puts "ECO: [get_full_name $cell] $master -> $next, setup before [format %.1f $setup] ps"
-      set master $next
-      if {[endpoint_hold $endpoint] >= $hold_margin} {
-        break
-      }
+    if {[end_slack $endpoint $delay] < 0} {
+      lappend unmended [get_full_name $endpoint]
     }
   }
-  if {[endpoint_hold $endpoint] < 0} {
-    lappend unmended [get_full_name $endpoint]
+  puts "ECO: $swaps swaps for $check, [llength $unmended] endpoints still below 0: [lrange $unmended 0 9]"
+}
+
+proc failing {delay target} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  return $endpoints
+}
+
+# Functional mode: setup by faster flavours, then hold by slower ones
+mend [failing max $setup_target] setup $setup_target $hold_spare
+mend [failing min $hold_target] hold $hold_target $setup_spare
+
+# Shift mode: hold by slower flavours, on cells whose functional setup has the spare
+# The functional setup slack of every cell is taken first, since the shift constraints replace the
+# functional ones in this session.
+set functional_setup {}
+foreach cell [get_cells *] {
+  if {[cell_slack $cell slack_max] >= $setup_spare} {
+    dict set functional_setup [get_full_name $cell] 1
   }
 }
-puts "ECO: $swapped threshold swaps for hold, [llength $unmended] endpoints still below 0: [lrange $unmended 0 9]"
-
-puts "ECO: after"
-report_worst_slack -max
+sta::clear_sta
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
+}
+set ::clock_tree_built 1
+read_sdc $::env(LUNDY_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+puts "ECO: shift mode"
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 1 -fields {slew cap}
+mend [failing min $hold_target] hold $hold_target -1e9 $functional_setup
+report_worst_slack -min
+
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
