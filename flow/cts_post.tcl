@@ -132,21 +132,21 @@ read_sdc $::env(LUNDY_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 
-# Clock mux selects
-# Each clock mux is an AND-OR of its two clocks, and its inverted select reaches the OR gate from an
-# inverter that placement leaves beside the test_mode pin, while the tree builder takes the OR gate to
-# the tree's centre. That net is constant in every mode, so neither buffer_ports nor repair_design
-# buffers it, and across the die its slew broke the limit. Each such net longer than 40 um gets a
-# stronger inverter and a buffer midway.
-set select_inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
-set select_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-if {$select_inverter eq "NULL" || $select_buffer eq "NULL"} {
-  error "Clock tree: no INVx3_ASAP7_75t_R or BUFx4f_ASAP7_75t_R for the clock mux selects"
+# Clock mux inputs
+# Each clock mux is an AND-OR of its two clocks. Its inverted select and its gated test clock reach the
+# OR gate from an inverter and an AND gate that placement leaves beside the test_mode pin, while the
+# tree builder takes the OR gate to the tree's centre. In the functional mode both nets are constant,
+# so neither buffer_ports nor repair_design buffers them, and across the die their slew broke the
+# limit. Each such net longer than 40 um gets a stronger driver and a buffer midway.
+set stronger [dict create INV INVx3_ASAP7_75t_R AND2 AND2x4_ASAP7_75t_L]
+set mux_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$mux_buffer eq "NULL"} {
+  error "Clock tree: no BUFx4f_ASAP7_75t_R for the clock mux inputs"
 }
 set dbu [$block getDbUnitsPerMicron]
-set select_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(u_core_clock_mux|u_hclk_mux)/} [$inst getName] -> mux] || ![regexp {^INV} [[$inst getMaster] getName]]} {
+  if {![regexp {^(u_core_clock_mux|u_hclk_mux)/} [$inst getName] -> mux]
+      || ![regexp {^(INV|AND2)x} [[$inst getMaster] getName] -> kind]} {
     continue
   }
   set output [$inst findITerm Y]
@@ -161,7 +161,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $loads] != 1} {
-    error "Clock tree: the select inverter [$inst getName] drives [llength $loads] pins, not one"
+    error "Clock tree: the mux gate [$inst getName] drives [llength $loads] pins, not one"
   }
   lassign [$inst getLocation] x0 y0
   lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
@@ -169,17 +169,21 @@ foreach inst [$block getInsts] {
   if {$length <= 40} {
     continue
   }
-  $inst swapMaster $select_inverter
-  set buffer [odb::dbInst_create $block $select_buffer "${mux}_select_buffer"]
-  set far [odb::dbNet_create $block "${mux}_select_far"]
+  set driver [[ord::get_db] findMaster [dict get $stronger $kind]]
+  if {$driver eq "NULL"} {
+    error "Clock tree: no [dict get $stronger $kind] for [$inst getName]"
+  }
+  $inst swapMaster $driver
+  set name [expr {$kind eq "INV" ? "select" : "test"}]
+  set buffer [odb::dbInst_create $block $mux_buffer "${mux}_${name}_buffer"]
+  set far [odb::dbNet_create $block "${mux}_${name}_far"]
   [lindex $loads 0] disconnect
   [lindex $loads 0] connect $far
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $far
   $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   $buffer setPlacementStatus PLACED
-  incr select_buffers
-  puts [format "Clock tree: %s select net %.0f um long, buffered midway" $mux $length]
+  puts [format "Clock tree: %s %s net %.0f um long, buffered midway" $mux $name $length]
 }
 
 detailed_placement
