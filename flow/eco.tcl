@@ -3,7 +3,8 @@
 # either way. This round mends what extraction shows by threshold swaps only: the ASAP7 flavours of a
 # cell share its outline and pins, so no cell moves and no wire changes. The swaps are made with
 # replace_cell, because repair_timing's own swaps deleted the routing of the nets they touched. It
-# starts from the router's output each time and writes the database that the finish stage reads.
+# starts from the router's output each time, and eco_apply.tcl writes the database that the finish
+# stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -153,5 +154,13 @@ report_worst_slack -min
 mend [failing min $hold_target] hold $hold_target -1e9 $functional_setup
 report_worst_slack -min
 
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The swaps go onto the router's database in a plain session of its own, since extract_parasitics
+# drops the router's patches from the database it has read (sign-off then found 30,000 M2 minimum-area
+# misses and 9 M2 shapes missing from the GDS).
+set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set stream [open $swaps_file w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $stream "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $stream
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_apply.tcl] >@ stdout 2>@ stderr

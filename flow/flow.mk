@@ -49,7 +49,7 @@ route: grt
 
 # Timing ECO on the routed database (flow/eco.tcl), read back by the finish stage
 eco: route
-	FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco.tcl) flow/stage.sh eco route flow/eco.tcl -- run
+	FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco.tcl) flow/stage.sh eco route flow/eco.tcl flow/eco_apply.tcl -- run
 
 finish: eco
 	flow/stage.sh finish eco $(FINISH_INPUTS) -- do-finish do-gds
