@@ -76,3 +76,21 @@ Runs
      - 0
      - 88 routing violations, 1 DRC marker on 195 of 975 windows
      - 15,770
+   * - Route 2 (``runs/2026-12-23-route-2.rst``)
+     - "ECO: own threshold swaps for setup and hold, and a shift-mode hold pass"
+     - clock tree with a shift-mode hold repair, global and detailed route, ECO, GDS
+     - +2.34 after the ECO (extracted, the ECO's own session)
+     - 0.0
+     - +4.57 func after the ECO; shift repaired from -332.3 to +15.0 at the tree
+     - 0
+     - 0 routing violations from the router
+     - 15,594
+   * - Sign-off 2 (``runs/2026-12-23-signoff-2.rst``)
+     - build of "ECO: own threshold swaps for setup and hold, and a shift-mode hold pass"
+     - whole ``make signoff``, verdict FAIL; own scripts
+     - +3.11 (SS, extracted)
+     - 0.0
+     - -0.25 func (FF), -18.0 shift (TT)
+     - 0
+     - 30,102 M2 minimum-area and other misses from patches that the ECO dropped
+     - 15,594
