@@ -171,16 +171,18 @@ be budgeted at chip level.
      - Drop
    * - VDD
      - 3%, 18.9 mV
-     - not yet run
+     - 1.64%, 10.4 mV
    * - VSS
      - 3%, 18.9 mV
-     - not yet run
+     - 1.86%, 11.7 mV
    * - VDDA
      - 2%, 12.6 mV
-     - not yet run
+     - 0.39%, 2.5 mV
 
-The drop will be taken at the macro powers of the specification and at the
-activity of the testbench's workload run.
+The drop was taken by sign-off on route 2 (``runs/2026-12-23-signoff-2.rst``) at
+the macro powers of the specification and at the activity of the testbench's
+workload run. The SRAM macros have typical views only, so these figures are
+estimates.
 
 
 Reset sequence

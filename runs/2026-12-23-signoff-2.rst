@@ -93,4 +93,38 @@ The project's own scripts
    * - ``scripts/reset_xcheck``, ``scripts/check_pll_access``
      - see the run's log; listed in the README
 
-Not run in this record: sign-off on the database that the corrected ECO writes.
+Sign-off 3: the corrected ECO
+-----------------------------
+
+With the ECO applying its swaps to the router's own database (commit bd40c5e),
+the finish stage ran again and sign-off ran the layout and timing groups only,
+into a folder of its own::
+
+   signoff run signoff/lundy_btr.toml --only routing,drc,lvs,parasitics,slack,electrical,clocks \
+     -j 8 --out build/signoff_3
+
+Routing, DRC (no judged marker on the 195 of 975 windows the deck drew), LVS,
+parasitics and clocks pass; each failed only on a pending row written for
+sign-off 2, and those rows were removed. Slack and electrical gave the same
+figures as sign-off 2, since the seven swaps are the same. The verdict of a
+partial run is no sign-off verdict, and ``runs/signoff.csv`` keeps the whole
+run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off 2
+     - Sign-off 3
+   * - routing
+     - 30,102 M2 minimum-area misses and others
+     - pass
+   * - lvs
+     - 9 M2 shapes missing from the GDS (7 open nets before the ECO's first fix)
+     - pass
+   * - drc
+     - 45,632 V1.M2.EN.2 markers and others
+     - pass on the windows drawn
+
+Not run here: the function, logic and project groups on this database, which
+the seven threshold swaps do not reach except through gatesim and rtl.

@@ -94,3 +94,12 @@ Runs
      - 0
      - 30,102 M2 minimum-area and other misses from patches that the ECO dropped
      - 15,594
+   * - Sign-off 3 (``runs/2026-12-23-signoff-2.rst``)
+     - build of "ECO: apply the swaps to the router's own database in a plain session"
+     - layout and timing groups of sign-off
+     - +3.11 (SS, extracted)
+     - 0.0
+     - -0.25 func (FF), -18.0 shift (TT)
+     - 0
+     - 0 routing violations, no judged DRC marker
+     - 15,594
