@@ -2,9 +2,9 @@ Route 2: clean routing, test-mode hold, SRAM leaves and the ECO stage
 =====================================================================
 
 This build carries the fixes that sign-off 1 called for, all in the flow and the
-constraints; the RTL did not change. It ran from synthesis to GDS on commit
-ac576b5 (the ECO stage's final form), with placement, tree and routing as in
-commit 02965cb.
+constraints; the RTL did not change. Synthesis, placement, the tree and routing
+ran with the flow of commit ac576b5, and the ECO and GDS with commit 898be9e
+(and again with bd40c5e, see ``runs/2026-12-23-signoff-2.rst``).
 
 What changed
 ------------

@@ -17,10 +17,12 @@ The layout checks were run again after an ECO fix (sign-off 3, in the same
 record).
 The design is one flat level, so its flat timing is the level's own timing.
 
-Route 2 was built from commit 898be9e. Sign-off 2 found that the ECO stage of
-that commit had dropped the router's patches, so the ECO now writes its swaps in
-a session of its own (`flow/eco_apply.tcl`). The figures below name the run they
-come from.
+Route 2's placement, clock tree and routing come from the flow of commit
+ac576b5, and its ECO from commit 898be9e. Sign-off 2 found that this ECO had
+dropped the router's patches, so the ECO now applies its swaps in a session of
+its own (`flow/eco_apply.tcl`, commit bd40c5e), and the database in sign-off 3
+and in the picture is that one. The clock-mux fix of commit d694929 is
+not yet built. The figures below name the run they come from.
 
 ![Routed lundy_btr](doc/images/layout.png)
 
