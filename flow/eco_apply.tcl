@@ -22,4 +22,5 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "ECO: $swaps swaps applied"
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The buffer stage (flow/eco_buffers.tcl) reads it and writes 5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

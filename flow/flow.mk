@@ -22,7 +22,7 @@ PLACE_INPUTS := flow/stages/place.mk flow/scan_stitch.tcl
 CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/mode_hold.tcl flow/mode_hold_view.tcl
 FINISH_INPUTS := flow/stages/finish.mk flow/final_report_pre.tcl
 
-.PHONY: netlist synth floorplan place cts grt route eco finish
+.PHONY: netlist synth floorplan place cts grt route eco ecobuf finish
 
 # Yosys, then the database with its constraints, so that an SDC change does not synthesize again
 netlist:
@@ -50,12 +50,18 @@ grt: cts
 route: grt
 	FLOW_CORES=12 flow/stage.sh route grt -- do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database (flow/eco.tcl), read back by the finish stage
+# Timing ECO on the routed database (flow/eco.tcl): threshold swaps, written as 5_4_eco.odb
 eco: route
 	FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco.tcl) flow/stage.sh eco route flow/eco.tcl flow/eco_view.tcl flow/eco_apply.tcl -- run
 
-finish: eco
-	flow/stage.sh finish eco $(FINISH_INPUTS) -- do-finish do-gds
+# Delay buffers on the hold misses and larger drivers on the slew misses that the swaps left, placed
+# and routed incrementally on the routed database (flow/eco_buffers.tcl); it writes 5_route.odb
+ecobuf: eco
+	FLOW_CORES=12 FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) flow/stage.sh ecobuf eco \
+	  flow/eco_buffers.tcl flow/eco_buffers_view.tcl flow/eco_buffers_apply.tcl -- run
+
+finish: ecobuf
+	flow/stage.sh finish ecobuf $(FINISH_INPUTS) -- do-finish do-gds
 
 # Floorplan and scan targets of the placed design, in both modes
 CHECK_FLOORPLAN := CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

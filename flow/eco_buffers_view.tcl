@@ -1,0 +1,200 @@
+# One view of the buffer ECO: a mode at one corner, timed as sign-off times it, run by eco_buffers.tcl
+
+set mode $::env(LUNDY_ECO_MODE)
+set corner $::env(LUNDY_ECO_CORNER)
+set actions $::env(LUNDY_ECO_ACTIONS)
+foreach lib $::env([dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $lib
+}
+read_db $::env(LUNDY_ECO_DB)
+set block [ord::get_db_block]
+
+# Parasitics, then constraints, as sign-off reads them
+read_spef $::env(LUNDY_ECO_SPEF)
+set ::env(LUNDY_SCAN_EN_ON_FLOPS) [expr {$mode eq "shift"}]
+set ::clock_tree_built 1
+read_sdc [dict get [list func $::env(LUNDY_SDC) shift $::env(LUNDY_SHIFT_SDC) capture $::env(LUNDY_CAPTURE_SDC)] $mode]
+set_propagated_clock [all_clocks]
+
+# Edits of the earlier views
+# They come after the parasitics, so that the extracted nets keep theirs. The new nets have none, which
+# leaves out the new wires' delay and so understates what a buffer adds to hold.
+set edits_file $::env(LUNDY_ECO_EDITS)
+set edits {}
+if {$edits_file ne "" && [file exists $edits_file]} {
+  set stream [open $edits_file]
+  while {[gets $stream line] >= 0} {
+    lappend edits [split $line \t]
+  }
+  close $stream
+}
+
+proc one_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ECO: no single pin $name"
+  }
+  return $pin
+}
+
+proc apply_edit {edit} {
+  lassign $edit kind name master buffer
+  set loads [lrange $edit 4 end]
+  set library_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$library_cell eq ""} {
+    error "ECO: no cell $master"
+  }
+  switch $kind {
+    buffer {
+      insert_buffer -buffer_cell $library_cell -load_pins [one_pin $name] -buffer_name $buffer -net_name ${buffer}net
+    }
+    repeater {
+      insert_buffer -buffer_cell $library_cell -load_pins [lmap load $loads {one_pin $load}] -buffer_name $buffer \
+        -net_name ${buffer}net
+    }
+    default {
+      error "ECO: unknown edit $edit"
+    }
+  }
+}
+
+foreach edit $edits {
+  apply_edit $edit
+}
+
+proc worst {delay} {
+  return [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
+}
+
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  return $text
+}
+
+proc slew_pins {} {
+  set pins {}
+  foreach line [split [capture {report_check_types -max_slew -violators -max_count 100000}] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+puts "ECO view $mode $corner: before setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins"
+
+# Margins: slew in ps below the limit that a net's loads must keep, slack in ps that a buffered
+# endpoint must reach for hold and keep for setup at the slow corner, and the most buffers an endpoint takes
+set slew_margin 20
+set hold_target 5
+set setup_spare 40
+set most_buffers 4
+set buffer_master BUFx2_ASAP7_75t_R
+set repeater_master BUFx12f_ASAP7_75t_SL
+set new_edits {}
+
+proc end_slack {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc failing {delay target} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  return $endpoints
+}
+
+# Slew: a repeater ahead of the far loads of each net with a load over the tightened limit
+# The misses sit at the far end of long nets that drive clusters of large gates, where the wire's
+# resistance and the loads' capacitance set the slew, and a larger driver gained little. The loads whose
+# slew is over half the limit go behind a repeater, which the apply step places among them.
+if {"slew" in $actions} {
+  # The kit's Liberty sets the limit, and the constraints set none, so the tighter limit is the
+  # design's for this step only
+  regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} [capture {report_check_types -max_slew -max_count 1}] -> library_limit
+  set limit [expr {$library_limit - $slew_margin}]
+  set_max_transition $limit [current_design]
+  set nets {}
+  foreach pin [slew_pins] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set_max_transition $library_limit [current_design]
+  foreach net [dict keys $nets] {
+    set far {}
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {[get_property $load slew_max] > $library_limit / 2} {
+        lappend far [get_full_name $load]
+      }
+    }
+    set index [llength [concat $edits $new_edits]]
+    set edit [concat [list repeater $net $repeater_master ecobuf_${index}_] $far]
+    apply_edit $edit
+    lappend new_edits $edit
+    puts "ECO: slew on $net, a repeater ahead of [llength $far] loads"
+  }
+}
+
+# Setup: endpoints without the spare at the slow corner take no hold buffer, written by the func slow
+# view, which every other view reads
+set barred_file $::env(LUNDY_ECO_SETUP_BARRED)
+if {"setup" in $actions} {
+  set stream [open $barred_file w]
+  foreach endpoint [failing max $setup_spare] {
+    puts $stream $endpoint
+  }
+  close $stream
+}
+
+# Hold: delay buffers ahead of each failing endpoint
+if {"hold" in $actions} {
+  set barred [dict create]
+  set stream [open $barred_file]
+  while {[gets $stream line] >= 0} {
+    dict set barred $line 1
+  }
+  close $stream
+  set inserted 0
+  set unmended {}
+  foreach endpoint [failing min $hold_target] {
+    set pin [one_pin $endpoint]
+    if {[get_property $pin is_port] || [dict exists $barred $endpoint]} {
+      lappend unmended $endpoint
+      continue
+    }
+    set count 0
+    while {[end_slack $pin min] < $hold_target && $count < $most_buffers} {
+      set index [llength [concat $edits $new_edits]]
+      set edit [list buffer $endpoint $buffer_master ecobuf_${index}_]
+      apply_edit $edit
+      lappend new_edits $edit
+      incr count
+      incr inserted
+    }
+    puts "ECO: hold at $endpoint, $count buffers, slack now [format %.2f [end_slack $pin min]] ps"
+    if {[end_slack $pin min] < 0} {
+      lappend unmended $endpoint
+    }
+  }
+  puts "ECO: $inserted hold buffers, [llength $unmended] endpoints still below 0 or barred: [lrange $unmended 0 9]"
+}
+puts "ECO view $mode $corner: after setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins"
+
+if {$edits_file ne ""} {
+  set stream [open $edits_file a]
+  foreach edit $new_edits {
+    puts $stream [join $edit \t]
+  }
+  close $stream
+}
