@@ -2,95 +2,170 @@
 
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(basename $(HANDOFF_ODB)).gds
-# The kit has one RC set, so one SPEF serves every corner.
-# HANDOFF_SPEF=placement estimates the parasitics instead, to try the views on an unrouted database.
+# ASAP7 has one RC set, so one SPEF serves the SS, TT and FF views alike
 HANDOFF_SPEF ?= $(basename $(HANDOFF_ODB)).spef
-HANDOFF_SDC := constraints/lundy_btr_func.sdc
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_VIEWS := gds lef $(addprefix lib-,$(HANDOFF_CORNERS)) netlist spef sdc
+HANDOFF_MODES := func shift capture
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),lib-func-$(corner) lib-shift-$(corner))
+HANDOFF_VIEWS := gds lef lef-check $(addprefix port-timing-,$(HANDOFF_CORNERS)) netlist spef $(HANDOFF_LIBS) lib-check \
+  $(addprefix sdc-,$(HANDOFF_MODES)) pll
 
-# Kit corner of each view's Liberty
-HANDOFF_KIT_ss := WC
-HANDOFF_KIT_tt := TC
-HANDOFF_KIT_ff := BC
+HANDOFF_OUTPUTS := lundy_btr.gds lundy_btr.lef lundy_btr.v lundy_btr.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),lundy_btr_$(corner).lib lundy_btr_shift_$(corner).lib lundy_btr_core_ports_$(corner).csv) \
+  $(foreach mode,$(HANDOFF_MODES),lundy_btr_$(mode).sdc) \
+  lundy_pll.lef lundy_pll_model.sv $(foreach corner,$(HANDOFF_CORNERS),lundy_pll_$(corner).lib)
 
-# The platform's cell Liberty of one kit corner and the SRAMs' typical views, as ORFS lists them for this design
+# Library list of the flow at each corner; the PLL view of the corner is in it
+HANDOFF_LIST_ss := SLOW_LIB_FILES
+HANDOFF_LIST_tt := TYPICAL_LIB_FILES
+HANDOFF_LIST_ff := FAST_LIB_FILES
 handoff_libs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(abspath $(HANDOFF_DIR)/orfs) print-$(1)_NLDM_LIB_FILES print-MACRO_TYPICAL_LIBS \
-  | sed -n 's/^[A-Z_]*_LIB_FILES: //p; s/^MACRO_TYPICAL_LIBS: //p' | tr '\n' ' '
+  WORK_HOME=$(abspath $(HANDOFF_DIR)/orfs) print-$(HANDOFF_LIST_$(1)) | sed -n 's/^$(HANDOFF_LIST_$(1)): //p'
 
-# Stop unless the input exists
-handoff_need = if [ ! -f "$(1)" ]; then echo "handoff: $(2) needs $(1), which does not exist" >&2; exit 1; fi
+# Stop unless a file exists and is not empty
+handoff_need = if [ ! -s "$(1)" ]; then echo "handoff: $(1) is missing or empty" >&2; exit 1; fi
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_VIEWS))
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-lef-check-broken handoff-doc
 
-# One view at a time, since each session takes four threads
+# One session at a time, since each takes four threads and about 2.5 GB
 .NOTPARALLEL: handoff
 
 handoff: $(addprefix handoff-,$(HANDOFF_VIEWS))
-	ls -l $(HANDOFF_DIR)/lundy_btr*
-
-# Layout and parasitics as the flow wrote them
-handoff-gds:
 	set -euo pipefail
-	$(call handoff_need,$(HANDOFF_GDS),lundy_btr.gds)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/lundy_btr.gds
+	for file in $(HANDOFF_OUTPUTS); do
+	  $(call handoff_need,$(HANDOFF_DIR)/$$file)
+	done
+	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_OUTPUTS))
 
-handoff-spef:
+# Layout
+# The flow's GDS with the L on its outline layer, checked for an empty notch and for the cells left empty
+# for the integrator
+handoff-gds: handoff-lef
 	set -euo pipefail
-	$(call handoff_need,$(HANDOFF_SPEF),lundy_btr.spef)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/lundy_btr.spef
-
-# Database views
-define handoff_database
-$(call handoff_need,$(HANDOFF_ODB),$(2))
-mkdir -p $(HANDOFF_LOGS)
-rm -f $(HANDOFF_DIR)/$(2)
-HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/$(2) \
-  $(HANDOFF_OPENROAD) flow/handoff/$(1).tcl 2>&1 | tee $(HANDOFF_LOGS)/$(2).log
-test -s $(HANDOFF_DIR)/$(2)
-endef
+	$(call handoff_need,$(HANDOFF_GDS))
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/lundy_btr.gds
+	$(PYTHON) flow/handoff/gds.py $(HANDOFF_GDS) $(HANDOFF_DIR)/lundy_btr.lef $(HANDOFF_DIR)/lundy_btr.gds \
+	  2>&1 | tee $(HANDOFF_LOGS)/gds.log
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.gds)
 
 handoff-lef:
 	set -euo pipefail
-	$(call handoff_database,lef,lundy_btr.lef)
+	$(call handoff_need,$(HANDOFF_ODB))
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/lundy_btr.lef
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/lundy_btr.lef \
+	  $(HANDOFF_OPENROAD) flow/handoff/lef.tcl 2>&1 | tee $(HANDOFF_LOGS)/lef.log
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.lef)
+
+# Read-back of an abstract (HANDOFF_LEF) in a scratch top with the FFT neighbour in the notch
+HANDOFF_LEF ?= $(HANDOFF_DIR)/lundy_btr.lef
+handoff_lef_check = HANDOFF_LEF=$(1) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
+  $(HANDOFF_OPENROAD) flow/handoff/lef_check.tcl
+
+handoff-lef-check:
+	set -euo pipefail
+	for file in $(HANDOFF_LEF) $(addprefix $(HANDOFF_CHECK)/,lundy_btr_ports.tcl fft_neighbour.lef fft_neighbour_origin.tcl); do
+	  $(call handoff_need,$$file)
+	done
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_lef_check,$(HANDOFF_LEF)) 2>&1 | tee $(HANDOFF_LOGS)/lef_check.log
+	grep -q "^handoff-lef-check: PASS" $(HANDOFF_LOGS)/lef_check.log
+
+# The check must fail an abstract that obstructs the whole box and lacks a pin
+handoff-lef-check-broken:
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.lef)
+	tclsh tests/cases/abstract_full_box.tcl $(HANDOFF_DIR)/lundy_btr.lef $(HANDOFF_CHECK)/full_box.lef
+	if $(call handoff_lef_check,$(HANDOFF_CHECK)/full_box.lef) > $(HANDOFF_LOGS)/lef_check_broken.log 2>&1; then
+	  echo "handoff-lef-check passed a broken abstract"
+	  exit 1
+	fi
+	grep "^FAULT" $(HANDOFF_LOGS)/lef_check_broken.log | head -3
+	grep -q "^FAULT obstruction on M1 .* overlaps the placeholder" $(HANDOFF_LOGS)/lef_check_broken.log
+	grep -q "^FAULT port re_data\[7\] has no pin in the LEF" $(HANDOFF_LOGS)/lef_check_broken.log
+	echo "handoff-lef-check failed the broken abstract as it should"
 
 handoff-netlist:
 	set -euo pipefail
-	$(call handoff_database,netlist,lundy_btr.v)
+	$(call handoff_need,$(HANDOFF_ODB))
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/lundy_btr.v
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/lundy_btr.v \
+	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/netlist.log
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.v)
 
-# Timing views, one corner a session: with several corners loaded, the fast view got the slow
-# clock-to-output. The SDC is written in the slow corner's session.
-define handoff_timing
-$(call handoff_need,$(HANDOFF_ODB),$(3))
-$(if $(filter-out placement,$(HANDOFF_SPEF)),$(call handoff_need,$(HANDOFF_SPEF),$(3)))
+# The SPEF is the flow's, read back against the hand-off netlist as an integrator reads the pair
+handoff-spef: handoff-netlist
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_SPEF))
+	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/lundy_btr.spef
+	libs=$$($(call handoff_libs,ss))
+	HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef \
+	  sta -no_init -no_splash -threads 4 -exit flow/handoff/spef_check.tcl 2>&1 | tee $(HANDOFF_LOGS)/spef_check.log
+	grep -q "^handoff-spef: PASS" $(HANDOFF_LOGS)/spef_check.log
+
+# Timing views, one mode and one corner a session: with several corners loaded, the fast view got the slow
+# clock-to-output.
+define handoff_session
+$(call handoff_need,$(HANDOFF_ODB))
+$(call handoff_need,$(HANDOFF_SPEF))
 mkdir -p $(HANDOFF_LOGS)
-kit_libs=$$($(call handoff_libs,$(HANDOFF_KIT_$(1))))
-if [ -z "$$kit_libs" ]; then
-  echo "handoff: ORFS lists no $(HANDOFF_KIT_$(1)) Liberty for $(3)" >&2
+libs=$$($(call handoff_libs,$(2)))
+if [ -z "$$libs" ]; then
+  echo "handoff: the flow lists no Liberty files for $(2)" >&2
   exit 1
 fi
-libs="$$kit_libs views/lundy_pll_$(1).lib"
 for lib in $$libs; do
-  $(call handoff_need,$$lib,$(3))
+  $(call handoff_need,$$lib)
 done
-rm -f $(HANDOFF_DIR)/$(3)
-HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIBS="$$libs" \
-  HANDOFF_CORNER=$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(HANDOFF_OPENROAD) flow/handoff/$(2).tcl 2>&1 | tee $(HANDOFF_LOGS)/$(3).log
-test -s $(HANDOFF_DIR)/$(3)
+rm -f $(HANDOFF_DIR)/$(4)
+HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=constraints/lundy_btr_$(1).sdc \
+  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$libs" HANDOFF_OUT=$(HANDOFF_DIR)/$(4) \
+  $(HANDOFF_OPENROAD) flow/handoff/$(3).tcl 2>&1 | tee $(HANDOFF_LOGS)/$(4).log
+$(call handoff_need,$(HANDOFF_DIR)/$(4))
 endef
 
-handoff-lib-ss handoff-lib-tt handoff-lib-ff: handoff-lib-%:
+handoff-lib-func-ss handoff-lib-func-tt handoff-lib-func-ff: handoff-lib-func-%:
 	set -euo pipefail
-	$(call handoff_timing,$*,liberty,lundy_btr_$*.lib)
+	$(call handoff_session,func,$*,liberty,lundy_btr_$*.lib)
 
-handoff-sdc:
+handoff-lib-shift-ss handoff-lib-shift-tt handoff-lib-shift-ff: handoff-lib-shift-%:
 	set -euo pipefail
-	$(call handoff_timing,ss,sdc,lundy_btr.sdc)
+	$(call handoff_session,shift,$*,liberty,lundy_btr_shift_$*.lib)
+
+# Every model must parse, and each corner's clock-to-output must lie apart from the others
+handoff-lib-check:
+	set -euo pipefail
+	$(PYTHON) flow/handoff/lib_check.py $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_LOGS)/lib_check.log
+
+# The constraints of each mode are written in the slow corner's session
+handoff-sdc-func handoff-sdc-shift handoff-sdc-capture: handoff-sdc-%:
+	set -euo pipefail
+	$(call handoff_session,$*,ss,sdc,lundy_btr_$*.sdc)
+
+handoff-port-timing-ss handoff-port-timing-tt handoff-port-timing-ff: handoff-port-timing-%:
+	set -euo pipefail
+	$(call handoff_session,func,$*,port_timing,lundy_btr_core_ports_$*.csv)
+
+# The PLL views are hand-written and go out as they are
+handoff-pll:
+	set -euo pipefail
+	for file in views/lundy_pll.lef views/lundy_pll_model.sv $(foreach corner,$(HANDOFF_CORNERS),views/lundy_pll_$(corner).lib); do
+	  $(call handoff_need,$$file)
+	  cp $$file $(HANDOFF_DIR)/
+	done
+
+# Tables of the integration notes from the port timing of the last make handoff. HANDOFF_SOURCE names the
+# run in the notes.
+HANDOFF_SOURCE ?= $(HANDOFF_ODB)
+handoff-doc:
+	set -euo pipefail
+	$(PYTHON) flow/handoff/port_table.py "$(HANDOFF_SOURCE)" \
+	  $(addprefix $(HANDOFF_DIR)/lundy_btr_core_ports_,$(addsuffix .csv,$(HANDOFF_CORNERS))) > doc/port_timing.inc

@@ -1,4 +1,4 @@
-# Session of one corner: Liberty, database, parasitics, functional constraints
+# Session of one mode at one corner: Liberty, database, parasitics, constraints
 
 foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
@@ -6,34 +6,22 @@ foreach file $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 
 # The port budgets count from the built tree, so a database before clock tree synthesis gives no views
-set tree_buffers [llength [get_cells -quiet clkbuf_*]]
-if {$tree_buffers == 0} {
+if {[llength [get_cells -quiet clkbuf_*]] == 0} {
   error "$::env(HANDOFF_ODB) has no clock tree (no clkbuf_* cells)"
 }
 
-# Parasitics
-# "placement" estimates them, for trial views of an unrouted database only.
-if {$::env(HANDOFF_SPEF) eq "placement"} {
-  puts "NOTE: parasitics estimated from the placement, not extracted"
-  source [file join [file dirname [info script]] .. layer_rc.tcl]
-}
-
-proc read_parasitics {} {
-  if {$::env(HANDOFF_SPEF) eq "placement"} {
-    estimate_parasitics -placement
-  } else {
-    read_spef $::env(HANDOFF_SPEF)
-  }
-}
-
-# They are read before the constraints, since the port budgets are measured on the annotated tree,
+# Parasitics are read before the constraints, since the port budgets are measured on the annotated tree,
 # and again after them, since a load set later is timed wrongly until then.
-read_parasitics
+read_spef $::env(HANDOFF_SPEF)
 
-# Functional mode, with scan_en held at 0 as sign-off reads it
-unset -nocomplain ::env(LUNDY_SCAN_EN_FREE)
+# The mode's constraints as sign-off reads them, with scan_en held by the port, unless the session asks
+# for the case on the scan flops (::handoff_scan_en_on_flops)
+unset -nocomplain ::env(LUNDY_SCAN_EN_FREE) ::env(LUNDY_SCAN_EN_ON_FLOPS)
+if {[info exists ::handoff_scan_en_on_flops]} {
+  set ::env(LUNDY_SCAN_EN_ON_FLOPS) 1
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-read_parasitics
+read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]

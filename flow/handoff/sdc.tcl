@@ -1,4 +1,4 @@
-# Functional constraints as read on the block, written out whole for the integrator
+# Constraints of one mode as read on the routed block, written out whole
 
 source [file join [file dirname [info script]] load.tcl]
 
