@@ -20,12 +20,13 @@ set untimed_inputs {}
 set untimed_outputs {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if {$name in {hclk pll_ref_clk test_clk}} {
+  set direction [get_property $port direction]
+  if {$name in {hclk pll_ref_clk test_clk} || $direction ni {input output}} {
     continue
   }
   set scan [expr {[string match scan_in* $name] || [string match scan_out* $name]}]
   if {$::env(HANDOFF_MODE) eq "func" ? ($scan || $name eq "core_rst_n") : !$scan} {
-    if {[get_property $port direction] eq "input"} {
+    if {$direction eq "input"} {
       lappend untimed_inputs $port
     } else {
       lappend untimed_outputs $port
