@@ -82,6 +82,7 @@ handoff-lef-check:
 handoff-lef-check-broken:
 	set -euo pipefail
 	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.lef)
+	mkdir -p $(HANDOFF_LOGS)
 	tclsh tests/cases/abstract_full_box.tcl $(HANDOFF_DIR)/lundy_btr.lef $(HANDOFF_CHECK)/full_box.lef
 	if $(call handoff_lef_check,$(HANDOFF_CHECK)/full_box.lef) > $(HANDOFF_LOGS)/lef_check_broken.log 2>&1; then
 	  echo "handoff-lef-check passed a broken abstract"
@@ -143,6 +144,7 @@ handoff-lib-shift-ss handoff-lib-shift-tt handoff-lib-shift-ff: handoff-lib-shif
 # Every model must parse, and each corner's clock-to-output must lie apart from the others
 handoff-lib-check:
 	set -euo pipefail
+	mkdir -p $(HANDOFF_LOGS)
 	$(PYTHON) flow/handoff/lib_check.py $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_LOGS)/lib_check.log
 
 # The constraints of each mode are written in the slow corner's session
