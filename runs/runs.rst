@@ -158,3 +158,12 @@ Runs
      - 0
      - 0 router violations; DRC and LVS not run
      - not read
+   * - Hand-off trial on build 2 (``runs/2026-12-23-handoff-trial.rst``)
+     - views from a copy of build 2's routed database (flow of 21adeb3)
+     - ``make handoff``: GDS, abstract, Liberty, netlist, SPEF, SDC and port tables, each checked
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
