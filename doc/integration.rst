@@ -7,9 +7,9 @@ read port and descriptors, and is configured over AHB-Lite. The neighbours clock
 their core-domain ports from ``core_clk_out``, the block's own core clock, which
 the PLL makes from a 19.2 MHz reference.
 
-The block is not signed off yet (see the README). The figures here come from the
-best routed database of the moment, each with the run that made it, and they
-will be refreshed from a later run.
+The figures here come from the signed-off database, build 2 with the buffer ECO,
+and from its whole sign-off run (sign-off 6 in the run records), unless a figure
+names another run.
 
 
 Hand-off views
@@ -420,21 +420,22 @@ The static drop was taken at SS (0.63 V) with these loads:
    * - Logic
      - the power at the activity of the testbench's workload run
 
-.. list-table:: Static IR drop at SS, sign-off 5 on build 2
+.. list-table:: Static IR drop at SS, sign-off 6
    :header-rows: 1
 
    * - Rail
      - Limit
      - Drop
-   * - VDD and VSS
+   * - VDD
      - 3%, 18.9 mV
-     - 1.91% (12.0 mV) on the worse of the two
+     - 1.52% (9.57 mV), at the first soft-buffer SRAM
+   * - VSS
+     - 3%, 18.9 mV
+     - 1.91% (12.0 mV), beside the forwarded-clock buffer
    * - VDDA
      - 2%, 12.6 mV
-     - 0.39% (2.5 mV)
+     - 0.39% (2.48 mV), at the PLL
 
-The record of sign-off 5 gives the worse of VDD and VSS, not each rail, and the
-VDDA figure is the one that the README's table of targets gives for sign-off 5.
 The limits are the block's share, from its bumps to its cells. The drop of the
 package and of the chip's own supply network comes on top and must be budgeted
 at chip level.
@@ -448,7 +449,7 @@ derates instead of 5% for that reason. Every timing figure of a path through an
 SRAM is therefore an estimate, the ring's read path among them. The port tables
 are not, since every core-domain port is registered at the boundary and the core
 clock is defined at the PLL output, after the model. The IR drop and the block's
-power (124.2 mW at sign-off 5) rest on the macro powers above and on the macros'
+power (124.2 mW at sign-off 6) rest on the macro powers above and on the macros'
 abstracts, so they are estimates too. The GDS holds no SRAM or PLL layout, so DRC
 and LVS of the block cover its own cells and wiring and take the macros by their
 LEF views only.

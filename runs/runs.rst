@@ -167,3 +167,21 @@ Runs
      - not run
      - not run
      - not read
+   * - Build 2 with the buffer ECO, sign-off 6 (``runs/2026-12-23-signoff-6.rst``)
+     - "Buffer ECO record; the slack and electrical pending rows go" (8ec6c92)
+     - buffer ECO stage on build 2 after its swaps, finish, whole ``make signoff``, verdict SIGNOFF PASS; own scripts
+     - +2.38 (SS, extracted)
+     - 0.0
+     - +5.53 func (FF), +4.11 shift (FF), +4.1 capture (FF, own script)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 15,527
+   * - Release 1.0 hand-off views (``runs/2026-12-23-release-1.0.rst``)
+     - views from sign-off 6's database, scripts of 23b2233
+     - ``make handoff``: every view built and checked
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

@@ -1,0 +1,43 @@
+Release 1.0: hand-off views and the release run
+===============================================
+
+Release 1.0 is the git tag ``release-1.0``. Its design database is the one that
+sign-off 6 signed off (``runs/2026-12-23-signoff-6.rst``): build 2 with the
+buffer ECO, built on the flow of commit 8ec6c92. The commits after 8ec6c92 up to
+the tag change the hand-off scripts, the documents and the records only, none of
+the flow stages' inputs.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on that database (``6_final.odb`` with its GDS and SPEF) from
+a checkout of commit 23b2233, which holds the hand-off scripts and the flow of
+8ec6c92, and took 27 minutes. Every view was written and every check passed::
+
+   handoff-gds: PASS, written to build/handoff/lundy_btr.gds
+   shapes in the notch (234.144, 134.190) to (389.664, 243.540): 0
+   pins matching the database in direction, use, layer and shape: 529 of 529
+   handoff-lef-check: PASS on build/handoff/lundy_btr.lef
+   func: pins with arcs at ss, tt, ff: 74, 74, 74
+   shift: pins with arcs at ss, tt, ff: 32, 32, 32
+   handoff-lib-check: PASS
+   drivers without parasitics: 755, of them with a load: 0
+   handoff-spef: PASS
+
+The GDS holds 202,651 filler, decap and tap instances and leaves the 22 SRAMs
+and the PLL as empty cells. The abstract obstructs the L on every layer and
+leaves the notch free, and the FFT placeholder in the notch overlaps no
+obstruction or pin. The core-domain port tables of ``doc/integration.rst`` were
+generated from these views (``make handoff-doc``). They moved by 0.1 to 0.2 ps
+from the trial on build 2, and the hold requirement of the ingress ports moved
+with the ECO's delay buffers.
+
+Not run on the views: the SDCs were written and not read back, and no DRC or
+LVS was run on the hand-off GDS itself (sign-off ran both on the flow's GDS,
+which the hand-off GDS copies with the L on its outline layer). No chip-level
+place and route used the abstract.
+
+Release run
+-----------
+
+Not yet run when the tag was made. The next section is added with its result.

@@ -11,18 +11,26 @@ descriptors to the demodulator, which reads the stored symbols back through a
 The block is one flat ASAP7 level, `lundy_btr`, with 22 SRAM macros and the PLL as
 a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project's
 own Tcl hooks. The design is one flat level, so its flat timing is the level's
-own timing. **It is not signed off.** Build 2 (`runs/2026-12-23-build-2.rst`) is
-the full-size design rebuilt from an empty build folder, every stage on the
-inputs of commit a4914fb, and routed to GDS with no routing violation, and one whole
-`make signoff SIGNOFF_ARGS="--record -j 10"` has run on it (sign-off 5, in the
-same record). Its verdict and what stays open are below. Sign-off 4
-(`runs/2026-12-23-signoff-4.rst`) is the whole run on the baseline that build 2
-is measured against. The figures below name the run they come from, and the
-commit of each run is in `runs/runs.rst`.
+own timing.
+
+**Sign-off gives SIGNOFF PASS.** Sign-off 6 (`runs/2026-12-23-signoff-6.rst`) is
+the whole `make signoff SIGNOFF_ARGS="--record -j 10"` from a clean checkout of
+commit 8ec6c92 in the build folder of build 2 (`runs/2026-12-23-build-2.rst`, the
+full-size design rebuilt from an empty build folder). Only the stages whose
+inputs had changed ran again: the threshold-swap ECO, the new buffer ECO stage
+(`runs/2026-12-23-eco-buffers.rst`) and the finish. The command passed all 28 of its checks,
+and the project's scripts `check_targets`, `scan_shift`, `capture_sta`,
+`reset_xcheck` and `check_pll_access` passed in the same run. One own script
+fails: `scripts/clock_skew` measures the core tree's register skew at 54.0 ps at
+SS and 59.9 ps at FF against the 50 ps that the plan budgets, so `make signoff`
+ends with an error. That budget is the plan's, not a target of the
+specification, and it stays open on the pending list. The figures below name the
+run they come from, and the commit of each run is in `runs/runs.rst`.
 
 ![Routed lundy_btr](doc/images/layout.png)
 
-The picture is drawn by `scripts/layout_picture` from build 2's routed database.
+The picture is drawn by `scripts/layout_picture` from the routed database of
+sign-off 6.
 It leaves out the filler, tap and decap cells and the power grid. Standard cells
 are coloured by top-level unit, and the clock-tree, hold and repair buffers at
 the top level are grey. The 16 ring banks stand in two rows of eight in the west,
@@ -56,34 +64,32 @@ as fixed figures, so a later netlist changes only the utilization.
 
 ## Targets
 
-Figures come from sign-off 5, the whole `make signoff SIGNOFF_ARGS="--record -j
-10"` on build 2 (`runs/2026-12-23-build-2.rst`, every stage on the inputs of
-commit a4914fb), and from the project's own scripts in the same make run. Its
-figures are in `runs/signoff.csv`. Bench figures come from the same run's bench
-check.
+Figures come from sign-off 6 (`runs/2026-12-23-signoff-6.rst`, commit 8ec6c92)
+and from the project's own scripts in the same make run. Its figures are in
+`runs/signoff.csv`. Bench figures come from the same run's bench check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +2.37 ps | signoff-5 |
-| hold, func, SS, TT and FF | slack >= 0 | +0.30 ps at SS; -6.2 ps at TT and -9.58 ps at FF on 1 ingress input path | signoff-5 |
-| hold, shift mode | slack >= 0 | -16.65 ps at SS, -18.02 at TT, -15.83 at FF on 2 to 4 ingress input paths | signoff-5 |
-| hold, capture configuration | slack >= 0 | -16.5 ps at SS on the same 2 ingress input paths, with sign-off's extraction; every path between the trees passes (+87.1 ps hclk to core) (`scripts/capture_sta`) | signoff-5 |
-| hclk, setup at SS | 400 MHz, slack >= 0 | met | signoff-5 |
-| port registers against the mean | 5% of the period | met at every corner (sign-off clocks check) | signoff-5 |
-| clock-pin slew at TT | 60 ps | 32.3 ps | signoff-5 |
-| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 54.0 ps at SS and 59.9 ps at FF, insertion 553.2 and 365.7 ps (`scripts/clock_skew`) | signoff-5 |
-| slew, capacitance | 0.32 ns, Liberty | capacitance met; slew over at 14 pins at SS and 17 at FF, worst 0.3673 ns | signoff-5 |
-| RTL check | every register proved | 14,436 of 14,493 proved, 57 compare points on random runs with no difference | signoff-5 |
-| SLVT share | at most 32% of cells | 24.2% of 119,313 cells (`scripts/check_targets`) | signoff-5 |
-| outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | signoff-5 |
-| starting utilization | 53% | 52.9% over the L core | signoff-5 |
-| static IR drop | 3% VDD and VSS, 2% VDDA | 1.91% worst; VDDA 0.39% | signoff-5 |
-| PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`) | signoff-5 |
-| routing, DRC, LVS | no violation | none | signoff-5 |
-| read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | signoff-5 (bench) |
-| 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | signoff-5 (bench) |
-| power on the workload at SS | estimate | 124.2 mW | signoff-5 |
-| size | about 50,000 cells (estimate) | 113,643 cells after synthesis at 16 ACS units | signoff-5 |
+| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +2.38 ps | signoff-6 |
+| hold, func, SS, TT and FF | slack >= 0 | +13.4, +12.0 and +5.53 ps | signoff-6 |
+| hold, shift mode, SS, TT and FF | slack >= 0 | +13.4, +12.0 and +4.11 ps | signoff-6 |
+| hold, capture configuration, SS and FF | slack >= 0 | +13.4 and +4.1 ps, no unconstrained endpoint (`scripts/capture_sta`) | signoff-6 |
+| hclk, setup at SS | 400 MHz, slack >= 0 | met | signoff-6 |
+| port registers against the mean | 5% of the period | 25.2 ps of 50.9 ps at SS for core, 6.6 ps for hclk | signoff-6 |
+| clock-pin slew at TT | 60 ps | 32.3 ps | signoff-6 |
+| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 54.0 ps at SS and 59.9 ps at FF, insertion 553.4 and 365.9 ps (`scripts/clock_skew`) | signoff-6 |
+| slew, capacitance | 0.32 ns, Liberty | met; worst slew 0.2912 ns at FF | signoff-6 |
+| RTL check | every register proved | 14,436 of 14,493 proved, 57 compare points on random runs with no difference | signoff-6 |
+| SLVT share | at most 32% of cells | 24.1% of 119,358 cells (`scripts/check_targets`) | signoff-6 |
+| outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | signoff-6 |
+| starting utilization | 53% | 52.9% over the L core | signoff-6 |
+| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.52%, VSS 1.91%, VDDA 0.39% | signoff-6 |
+| PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`, `scripts/check_pll_access`) | signoff-6 |
+| routing, DRC, LVS | no violation | none | signoff-6 |
+| read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | signoff-6 (bench) |
+| 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | signoff-6 (bench) |
+| power on the workload at SS | estimate | 124.2 mW | signoff-6 |
+| size | about 50,000 cells (estimate) | 113,643 cells after synthesis at 16 ACS units | signoff-6 |
 
 The size is twice the estimate. Every unit came out above its planned count, and
 `ACS_UNITS`, the one size parameter, is at its smallest accepted value (16); see
@@ -91,50 +97,48 @@ The size is twice the estimate. Every unit came out above its planned count, and
 
 ## What is closed and what is open
 
-Sign-off 5's verdict was SIGNOFF FAIL: `rtl` failed only on a pending row that
-had nothing left to excuse (the row is removed), and `slack` and `electrical`
-were open on their pending rows. With the row removed, every check that fails
-is on the pending list.
-
 Closed: the specification (`doc/`), the reference model (`model/`), the full RTL
 with all 22 SRAM wrappers and the PLL views, the unit benches, the top-level
-testbench with its twelve runs (the APPLY-across-reset trials inside
-`reset_ahb`), line and branch coverage and mutants (in CI), the four-state reset
-check, the scan-shift check on the final netlist, the SDCs of the three modes
-with every crossing exception named by its endpoints, the L floorplan at its
-fixed outline with 16 scan chains, and a routed full-size GDS. In sign-off 5
-these pass: lock, size, placement, structure, bench, design, equiv, coverage,
-crossings, grid, parasitics, corners, power, ir, macros, exceptions,
-constrained, sdc, clocks, gatesim, routing, drc, lvs, mutants, goals, and the
-`rtl` check's every item. Setup passes in every view, and func hold at SS. Of
-the project's own scripts, `scripts/check_targets`, `scripts/scan_shift` and
-`scripts/reset_xcheck` and `scripts/check_pll_access` pass.
+testbench with its twelve runs, line and branch coverage and mutants, the
+four-state reset check, the scan-shift check on the final netlist, the SDCs of
+the three modes with every crossing exception named by its endpoints, the L
+floorplan at its fixed outline with 16 scan chains, and the routed full-size
+GDS. Sign-off 6 passed lock, size, placement, structure, bench, design, equiv,
+coverage, crossings, grid, parasitics, corners, power, ir, macros, exceptions,
+constrained, sdc, clocks, electrical, slack, gatesim, routing, drc, lvs, rtl,
+mutants and goals. The hold misses on the ingress input paths and the slew
+misses on one long net of `u_blind`'s trellis, which sign-off 5 had left, were
+mended by the buffer ECO stage (44 delay buffers and one repeater, routed
+incrementally with no router violation).
 
-Open, each with its figure and cause in `signoff/pending`:
+Open:
 
-- Hold on the ingress input ports' paths into their first registers (func at TT
-  and FF, shift at every corner, capture at SS), each through one RVT input
-  buffer that no threshold swap can slow. Two delay buffers on each of these
-  paths, routed incrementally on a copy of build 2, met hold in all eight views
-  of the ECO's timer (+3.71 ps worst, 0 router violations,
-  `runs/2026-12-23-hold-eco-trial.rst`); that trial is not yet a flow stage and
-  has not been through sign-off.
-- Slew at the inputs of 14 to 17 gates that the global-route timing repair
-  cloned after its slew repair had run.
-- The core tree's register skew (54 ps at SS, 60 ps at FF) and FF insertion
-  (365.7 ps) against the plan's 50 ps and 360 ps. The balance that took the
-  stock tree's 137 ps down is aimed on the placement estimate.
-- `scripts/capture_sta` fails on the same ingress paths. In the make run it
-  extracted its own parasitics and read -59.4 ps; `make signoff` now hands it
-  sign-off's extraction, which reads -16.5 ps.
-- The hold-buffer count fell by a tenth (12,307 to 11,098), not more: most of the
-  buffers pay for the 15 ps repair margin and the derates on the uncommon part of
-  the tree, which balance does not remove (`runs/2026-12-23-clock-tree-2.rst`).
-- CI takes about 39 minutes on this loaded machine with its steps in turn
-  (`TEST_SERIAL=1`); with the three lanes side by side its longest lane, the
-  flow and the early check, took 1,124 s of that run, so the lanes are estimated
-  near the 20-minute aim but were not timed side by side.
-- The hand-off views have not been built from a routed database.
+- The core tree's register skew (54.0 ps at SS, 59.9 ps at FF) and FF insertion
+  (365.9 ps) against the plan's 50 ps and 360 ps, on the pending list with
+  three attempts. The balance is aimed on the placement estimate and the routed
+  clock nets add the difference. Every timing check passes with this tree.
+- The hold-buffer count fell by a tenth (12,307 to 11,098 before the ECO's 44),
+  not more. Most of the buffers pay for the 15 ps repair margin and the derates
+  on the uncommon part of the tree (`runs/2026-12-23-clock-tree-2.rst`).
+- `scripts/capture_sta` and `scripts/clock_skew` time with sign-off's
+  extraction. On sign-off 5's database, the capture script's own extraction
+  read up to 43 ps less hold than sign-off's, and the cause was not found. The
+  OpenROAD sessions of the flow and the hand-off read the flow's SPEF, in which
+  two names of a cloned clock gate in `u_blind` do not match the netlist, so
+  those sessions time that one gated branch without its wires.
+- The CI run of commit 21adeb3 passed in 976 s. Its three lanes were not timed
+  one by one since.
+
+## Release 1.0
+
+Release 1.0 is the git tag `release-1.0`. It contains the RTL, testbench,
+reference model, constraints of the three modes, the flow with its floorplan,
+power grid, scan, clock-tree and two ECO stages, the sign-off configuration,
+the hand-off scripts (`make handoff`) and the integration notes, all as signed
+off in sign-off 6. The hand-off views built from sign-off 6's database, and the
+release run of `make signoff` from a clean checkout of the tag, are recorded in
+`runs/2026-12-23-release-1.0.rst`. It leaves open the core tree's skew against
+the plan's budget and the other items above.
 
 ## Tools
 
@@ -149,7 +153,7 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
     make bench         # the top-level testbench on the RTL
     make unit          # the unit benches against the reference model
     make place         # synthesis, floorplan and placement under build/flow
-    make finish        # on to the clock tree, routing, the ECO and the GDS
+    make finish        # on to the clock tree, routing, the ECO stages and the GDS
     make signoff       # the full sign-off run
 
 `build/` is where every result goes; it may be a link to a folder outside the
@@ -157,32 +161,27 @@ checkout. Flow stages rerun when the content of their inputs changes.
 
 ### Hand-off views
 
-    make handoff               # every view below, into build/handoff
-    make handoff-gds           # lundy_btr.gds, the flow's 6_final.gds
-    make handoff-lef           # lundy_btr.lef, the abstract
-    make handoff-lib-ss        # lundy_btr_ss.lib, timing model at SS
-    make handoff-lib-tt        # lundy_btr_tt.lib, timing model at TT
-    make handoff-lib-ff        # lundy_btr_ff.lib, timing model at FF
-    make handoff-netlist       # lundy_btr.v, the gate netlist
-    make handoff-spef          # lundy_btr.spef, the flow's 6_final.spef
-    make handoff-sdc           # lundy_btr.sdc, the functional constraints as read on the block
+    make handoff                  # every view below, into build/handoff
+    make handoff-gds              # lundy_btr.gds, the routed layout with the L on its outline layer
+    make handoff-lef              # lundy_btr.lef, the abstract, obstructing the L only
+    make handoff-lef-check        # reads the abstract back with a placeholder in the notch
+    make handoff-lib-func-ss      # lundy_btr_ss.lib (also -tt, -ff), functional timing model
+    make handoff-lib-shift-ss     # lundy_btr_shift_ss.lib (also -tt, -ff), scan shift model
+    make handoff-port-timing-ss   # lundy_btr_core_ports_ss.csv (also -tt, -ff), core ports against core_clk_out
+    make handoff-netlist          # lundy_btr.v, the gate netlist
+    make handoff-spef             # lundy_btr.spef, the flow's extraction, read back against the netlist
+    make handoff-sdc-func         # lundy_btr_func.sdc (also -shift, -capture)
+    make handoff-pll              # the PLL's LEF, Liberty and model
+    make handoff-doc              # the port tables of doc/integration.rst from the last make handoff
 
 The views come from `HANDOFF_ODB`, by default the flow's `6_final.odb`, and
 the GDS and SPEF from the files of the same name beside it. ASAP7 has one RC
-set, so the one SPEF serves all three corners. Each timing model is written in
-an OpenROAD session of its own with that corner's Liberty only, and without the
-ports' driving cell, because `write_timing_model` would count it into every arc.
-
-The hand-off targets have not yet been run on a routed database. The LEF, the
-netlist, the three timing models and the SDC were tried on a copy of the
-clock-tree database (`4_cts.odb`), with parasitics estimated from the placement,
-once directly (`HANDOFF_SPEF=placement`) and once read from a SPEF of those
-estimates. The GDS and SPEF targets have not met a routed database. They were seen to stop with a message while
-`6_final.gds` and `6_final.spef` are missing. In the trial timing models only
-the ports that meet hclk registers have timing arcs (the AHB ports, `core_rst_n`
-and the ends of one scan chain). The core-domain ports are timed against the
-PLL's output, which `write_timing_model` cannot relate to a port. The trial
-abstract obstructs its whole bounding box, the notch included.
+set, so the one SPEF serves all three corners. Each timing model and port table
+is written in an OpenROAD session of its own with that corner's Liberty only.
+`doc/integration.rst` says what each view holds, which ports are timed in the
+Liberty and which in the tables, and why. The trial on build 2 before the
+buffer ECO is recorded in `runs/2026-12-23-handoff-trial.rst`, and the views of
+the signed-off database in `runs/2026-12-23-release-1.0.rst`.
 
 ## Layout of the repository
 
