@@ -40,4 +40,8 @@ place and route used the abstract.
 Release run
 -----------
 
-Not yet run when the tag was made. The next section is added with its result.
+Not yet run when the tag was made. It was started as ``make signoff
+SIGNOFF_ARGS="--release -j 10"`` from a clean checkout of the tag at a new path,
+with build 2's build folder. Since the stamps of the two ECO stages hash the
+absolute path of their script, both ECO stages and the finish ran again there.
+Its result is added below when it ends.

@@ -126,6 +126,10 @@ Open:
   OpenROAD sessions of the flow and the hand-off read the flow's SPEF, in which
   two names of a cloned clock gate in `u_blind` do not match the netlist, so
   those sessions time that one gated branch without its wires.
+- The stamps of the two ECO stages hash the absolute path of their script, which
+  the stage passes to the flow as `RUN_SCRIPT`. A checkout at another path
+  therefore runs both ECO stages and the finish again, though their content is
+  the same. The release run met this (`runs/2026-12-23-release-1.0.rst`).
 - The CI run of commit 21adeb3 passed in 976 s. Its three lanes were not timed
   one by one since.
 
