@@ -40,8 +40,35 @@ place and route used the abstract.
 Release run
 -----------
 
-Not yet run when the tag was made. It was started as ``make signoff
-SIGNOFF_ARGS="--release -j 10"`` from a clean checkout of the tag at a new path,
-with build 2's build folder. Since the stamps of the two ECO stages hash the
-absolute path of their script, both ECO stages and the finish ran again there.
-Its result is added below when it ends.
+The release run was ``make signoff SIGNOFF_ARGS="--release -j 10"`` from a clean
+checkout of the tag at a new path, with build 2's build folder. Since the stamps
+of the two ECO stages hash the absolute path of their script, the swap ECO, the
+buffer ECO and the finish ran again there from the routed database. They made
+the same 15 swaps and 45 edits, routed with 0 violations, and the eight views
+read the same figures as in sign-off 6::
+
+   ECO view func fast: after setup 240.02 ps, hold 5.53 ps, 0 slew pins
+   ECO view shift fast: after setup 4610.08 ps, hold 4.11 ps, 0 slew pins
+
+The command, with the release bars (nothing may be open, and every recorded
+figure is compared with ``runs/signoff.csv``), gave::
+
+   SIGNOFF PASS lundy_btr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared all 17 figures of sign-off 6 and found each equal
+(setup +2.379 ps, hold +4.106 ps, power 124.2 mW, cell area 15,527 um2, wire
+length 838,620 um among them). The slack, electrical, IR and power figures of
+the README's targets table came out the same. The project's scripts in the same
+make run::
+
+   check_targets: PASS
+   SCAN SHIFT PASS
+   capture_sta: PASS
+   clock_skew: FAIL       (core skew 54.0 ps at SS, 59.9 ps at FF, insertion 553.4 / 365.9 ps)
+   RESET XCHECK PASS
+   PLL ACCESS PASS
+
+So the release run matches the README: signed off by the command, with the
+core tree's skew against the plan's budget open. The run did not begin from an
+empty build folder. Synthesis to detailed routing were build 2's, whose record
+is a build from an empty folder on the same stage inputs.

@@ -185,3 +185,12 @@ Runs
      - not run
      - not run
      - not read
+   * - Release run of release 1.0 (``runs/2026-12-23-release-1.0.rst``)
+     - tag ``release-1.0`` (6d91e0e), clean checkout at a new path
+     - both ECO stages and finish again, whole ``make signoff`` with the release bars, verdict SIGNOFF PASS; own scripts
+     - +2.38 (SS, extracted)
+     - 0.0
+     - +5.53 func (FF), +4.11 shift (FF), +4.1 capture (FF, own script)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 15,527

@@ -140,8 +140,10 @@ reference model, constraints of the three modes, the flow with its floorplan,
 power grid, scan, clock-tree and two ECO stages, the sign-off configuration,
 the hand-off scripts (`make handoff`) and the integration notes, all as signed
 off in sign-off 6. The hand-off views built from sign-off 6's database, and the
-release run of `make signoff` from a clean checkout of the tag, are recorded in
-`runs/2026-12-23-release-1.0.rst`. It leaves open the core tree's skew against
+release run of `make signoff SIGNOFF_ARGS="--release -j 10"` from a clean
+checkout of the tag, are recorded in `runs/2026-12-23-release-1.0.rst`. The
+release run gave SIGNOFF PASS with every recorded figure equal to sign-off 6's,
+and the same results of the project's scripts. It leaves open the core tree's skew against
 the plan's budget and the other items above.
 
 ## Tools
