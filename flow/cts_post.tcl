@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# The tree builder's copies of clock gates come with names whose slashes read as a path through a module
+# instance that does not exist; escape them as the rest of the top's names are (flat_names.tcl)
+source [file join [file dirname [info script]] flat_names.tcl]
+flat_names_mend $block
+
 # Root net of a clock net, back through the tree's buffers and inverters
 proc clock_root {net} {
   while {1} {

@@ -1,6 +1,7 @@
 # Place and route with ORFS: make synth, floorplan, place, cts, grt, route, finish
 
 export FLOW_CONFIG := $(abspath flow/config.mk)
+export FLOW_ROOT := $(abspath .)
 export FLOW_WORK := $(abspath build/flow)
 export FLOW_CORES := 8
 
@@ -19,8 +20,8 @@ SYNTH_INPUTS := flow/flow.sdc flow/layer_rc.tcl $(wildcard constraints/*.sdc) vi
 FLOORPLAN_INPUTS := flow/stages/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_pll.tcl
 PLACE_INPUTS := flow/stages/place.mk flow/scan_stitch.tcl
-CTS_INPUTS := flow/stages/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/mode_hold.tcl flow/mode_hold_view.tcl
-FINISH_INPUTS := flow/stages/finish.mk flow/final_report_pre.tcl
+CTS_INPUTS := flow/stages/cts.mk flow/flat_names.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/mode_hold.tcl flow/mode_hold_view.tcl
+FINISH_INPUTS := flow/stages/finish.mk flow/flat_names.tcl flow/final_report_pre.tcl
 
 .PHONY: netlist synth floorplan place cts grt route eco ecobuf finish
 
@@ -62,6 +63,13 @@ ecobuf: eco
 
 finish: ecobuf
 	flow/stage.sh finish ecobuf $(FINISH_INPUTS) -- do-finish do-gds
+
+# Which stages a make finish would run on this build folder, running none (flow/stage.sh)
+.PHONY: flow-dry-run
+flow-dry-run:
+	rm -rf $(FLOW_WORK)/stamps.dry
+	$(MAKE) --no-print-directory FLOW_DRY_RUN=1 finish | grep -E "would (not )?run"
+	rm -rf $(FLOW_WORK)/stamps.dry
 
 # Floorplan and scan targets of the placed design, in both modes
 CHECK_FLOORPLAN := CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

@@ -14,7 +14,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),lib-func-$(corner) lib-shift-$(corner))
 HANDOFF_VIEWS := gds lef lef-check $(addprefix port-timing-,$(HANDOFF_CORNERS)) netlist spef $(HANDOFF_LIBS) lib-check \
-  $(addprefix sdc-,$(HANDOFF_MODES)) pll
+  $(addprefix sdc-,$(HANDOFF_MODES)) sdc-check gds-decks pll
 
 HANDOFF_OUTPUTS := lundy_btr.gds lundy_btr.lef lundy_btr.v lundy_btr.spef \
   $(foreach corner,$(HANDOFF_CORNERS),lundy_btr_$(corner).lib lundy_btr_shift_$(corner).lib lundy_btr_core_ports_$(corner).csv) \
@@ -31,7 +31,8 @@ handoff_libs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 # Stop unless a file exists and is not empty
 handoff_need = if [ ! -s "$(1)" ]; then echo "handoff: $(1) is missing or empty" >&2; exit 1; fi
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-lef-check-broken handoff-doc
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-lef-check-broken handoff-spef-check-broken \
+  handoff-sdc-check-broken handoff-doc
 
 # One session at a time, since each takes four threads and about 2.5 GB
 .NOTPARALLEL: handoff
@@ -102,15 +103,30 @@ handoff-netlist:
 	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/netlist.log
 	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.v)
 
+handoff_spef_check = HANDOFF_LIBS="$$($(call handoff_libs,ss))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v \
+  HANDOFF_SPEF=$(1) sta -no_init -no_splash -threads 4 -exit flow/handoff/spef_check.tcl
+
 # The SPEF is the flow's, read back against the hand-off netlist as an integrator reads the pair
 handoff-spef: handoff-netlist
 	set -euo pipefail
 	$(call handoff_need,$(HANDOFF_SPEF))
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/lundy_btr.spef
-	libs=$$($(call handoff_libs,ss))
-	HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef \
-	  sta -no_init -no_splash -threads 4 -exit flow/handoff/spef_check.tcl 2>&1 | tee $(HANDOFF_LOGS)/spef_check.log
+	$(call handoff_spef_check,$(HANDOFF_DIR)/lundy_btr.spef) 2>&1 | tee $(HANDOFF_LOGS)/spef_check.log
 	grep -q "^handoff-spef: PASS" $(HANDOFF_LOGS)/spef_check.log
+	! grep -i "not found" $(HANDOFF_LOGS)/spef_check.log | grep -v "^SPEF names not found in the netlist: 0$$"
+
+# The check must fail a copy with one net renamed (tests/cases/spef_broken.py)
+handoff-spef-check-broken:
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.spef)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECK)
+	$(PYTHON) tests/cases/spef_broken.py $(HANDOFF_DIR)/lundy_btr.spef $(HANDOFF_CHECK)/broken.spef
+	if $(call handoff_spef_check,$(HANDOFF_CHECK)/broken.spef) > $(HANDOFF_LOGS)/spef_check_broken.log 2>&1; then
+	  echo "handoff-spef check passed a broken SPEF"
+	  exit 1
+	fi
+	grep -q "^SPEF names not found in the netlist: 1$$" $(HANDOFF_LOGS)/spef_check_broken.log
+	echo "handoff-spef check failed the broken SPEF as it should"
 
 # Timing views, one mode and one corner a session: with several corners loaded, the fast view got the slow
 # clock-to-output.
@@ -151,6 +167,45 @@ handoff-lib-check:
 handoff-sdc-func handoff-sdc-shift handoff-sdc-capture: handoff-sdc-%:
 	set -euo pipefail
 	$(call handoff_session,$*,ss,sdc,lundy_btr_$*.sdc)
+
+# Each SDC read back in fresh sta sessions at SS and FF on the hand-off netlist and SPEF, beside the
+# flow's SDC on the same files (flow/handoff/sdc_check.sh)
+HANDOFF_SDC_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode):ss $(mode):ff)
+handoff_sdc_check = HANDOFF_LIBS_SS="$$($(call handoff_libs,ss))" HANDOFF_LIBS_FF="$$($(call handoff_libs,ff))" \
+  HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef \
+  flow/handoff/sdc_check.sh $(1) $(2) $(3)
+
+handoff-sdc-check: $(addprefix handoff-sdc-,$(HANDOFF_MODES)) handoff-spef
+	set -euo pipefail
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK)/sdc,$(HANDOFF_SDC_PAIRS)) 2>&1 | tee $(HANDOFF_LOGS)/sdc_check.log
+	grep -q "^handoff-sdc-check: PASS" $(HANDOFF_LOGS)/sdc_check.log
+
+# The check must fail a functional SDC that names a port the netlist lacks and has lost the output delays
+# of the read port (tests/cases/sdc_broken.py)
+handoff-sdc-check-broken:
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr_func.sdc)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECK)/sdc_broken_input
+	$(PYTHON) tests/cases/sdc_broken.py $(HANDOFF_DIR)/lundy_btr_func.sdc $(HANDOFF_CHECK)/sdc_broken_input/lundy_btr_func.sdc
+	if $(call handoff_sdc_check,$(HANDOFF_CHECK)/sdc_broken_input,$(HANDOFF_CHECK)/sdc_broken,func:ss) \
+	    > $(HANDOFF_LOGS)/sdc_check_broken.log 2>&1; then
+	  echo "handoff-sdc-check passed a broken SDC"
+	  exit 1
+	fi
+	grep "^FAULT" $(HANDOFF_LOGS)/sdc_check_broken.log | head -4
+	grep -q "^FAULT func ss: object not found" $(HANDOFF_LOGS)/sdc_check_broken.log
+	grep -q "^FAULT func ss: .* endpoints unconstrained that the flow's SDC constrains" $(HANDOFF_LOGS)/sdc_check_broken.log
+	echo "handoff-sdc-check failed the broken SDC as it should"
+
+# Sign-off's own DRC and LVS on the hand-off GDS itself, the L on its outline layer included
+handoff-gds-decks: handoff-gds
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr.gds)
+	mkdir -p $(HANDOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG) --only drc,lvs -D gds=$(HANDOFF_DIR)/lundy_btr.gds --out $(HANDOFF_CHECK)/decks \
+	  -j 8 -v 2>&1 | tee $(HANDOFF_LOGS)/gds_decks.log
+	$(PYTHON) flow/handoff/decks_verdict.py $(HANDOFF_CHECK)/decks/report.json drc lvs
 
 handoff-port-timing-ss handoff-port-timing-tt handoff-port-timing-ff: handoff-port-timing-%:
 	set -euo pipefail

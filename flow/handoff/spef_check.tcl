@@ -5,7 +5,21 @@ foreach file $::env(HANDOFF_LIBS) {
 }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design lundy_btr
+# Every net, instance and pin that the SPEF names must be found in the netlist: the reader warns of
+# each one it does not find, and the warnings are counted here (make also counts them in the log).
+sta::redirect_string_begin
 read_spef $::env(HANDOFF_SPEF)
+set reading [sta::redirect_string_end]
+set unmatched 0
+foreach line [split $reading \n] {
+  if {[string match -nocase "*not found*" $line]} {
+    incr unmatched
+    if {$unmatched <= 5} {
+      puts "FAULT [string trim $line]"
+    }
+  }
+}
+puts "SPEF names not found in the netlist: $unmatched"
 
 # A driver without parasitics is allowed only where its net has no load: the unread bus inputs and the
 # tree builder's dummy loads (clkload*), whose outputs are open.
@@ -34,7 +48,7 @@ foreach line [split $report \n] {
 }
 puts [lindex [split [string trim $report] \n] 0]
 puts "drivers without parasitics: $unannotated, of them with a load: $faults"
-if {$faults > 0} {
+if {$faults > 0 || $unmatched > 0} {
   puts "handoff-spef: FAIL"
   exit 1
 }
