@@ -18,7 +18,7 @@ HANDOFF_VIEWS := gds lef lef-check $(addprefix port-timing-,$(HANDOFF_CORNERS)) 
 
 HANDOFF_OUTPUTS := lundy_btr.gds lundy_btr.lef lundy_btr.v lundy_btr.spef \
   $(foreach corner,$(HANDOFF_CORNERS),lundy_btr_$(corner).lib lundy_btr_shift_$(corner).lib lundy_btr_core_ports_$(corner).csv) \
-  $(foreach mode,$(HANDOFF_MODES),lundy_btr_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),lundy_btr_$(mode)_$(corner).sdc)) \
   lundy_pll.lef lundy_pll_model.sv $(foreach corner,$(HANDOFF_CORNERS),lundy_pll_$(corner).lib)
 
 # Library list of the flow at each corner; the PLL view of the corner is in it
@@ -163,15 +163,31 @@ handoff-lib-check:
 	mkdir -p $(HANDOFF_LOGS)
 	$(PYTHON) flow/handoff/lib_check.py $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_LOGS)/lib_check.log
 
-# The constraints of each mode are written in the slow corner's session
-handoff-sdc-func handoff-sdc-shift handoff-sdc-capture: handoff-sdc-%:
-	set -euo pipefail
-	$(call handoff_session,$*,ss,sdc,lundy_btr_$*.sdc)
+# The constraints of each mode at each corner, written from sta sessions on the hand-off netlist and SPEF
+# (flow/handoff/sdc.tcl), the three corners side by side
+handoff_sdc_session = HANDOFF_LIBS="$$($(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef HANDOFF_SDC=constraints/lundy_btr_$(1).sdc HANDOFF_CORNER=$(2) \
+  HANDOFF_OUT=$(HANDOFF_DIR)/lundy_btr_$(1)_$(2).sdc sta -no_init -no_splash -threads 2 -exit flow/handoff/sdc.tcl \
+  > $(HANDOFF_LOGS)/lundy_btr_$(1)_$(2).sdc.log 2>&1
 
-# Each SDC read back in fresh sta sessions at SS and FF on the hand-off netlist and SPEF, beside the
+handoff-sdc-func handoff-sdc-shift handoff-sdc-capture: handoff-sdc-%: handoff-spef
+	set -euo pipefail
+	mkdir -p $(HANDOFF_LOGS)
+	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lundy_btr_$*_$(corner).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_session,$*,$(corner)) &) wait
+	for corner in $(HANDOFF_CORNERS); do
+	  if grep -q "^Error" $(HANDOFF_LOGS)/lundy_btr_$*_$$corner.sdc.log; then
+	    grep "^Error" $(HANDOFF_LOGS)/lundy_btr_$*_$$corner.sdc.log
+	    exit 1
+	  fi
+	  $(call handoff_need,$(HANDOFF_DIR)/lundy_btr_$*_$$corner.sdc)
+	done
+
+# Each SDC read back in fresh sta sessions at SS, TT and FF on the hand-off netlist and SPEF, beside the
 # flow's SDC on the same files (flow/handoff/sdc_check.sh)
-HANDOFF_SDC_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode):ss $(mode):ff)
-handoff_sdc_check = HANDOFF_LIBS_SS="$$($(call handoff_libs,ss))" HANDOFF_LIBS_FF="$$($(call handoff_libs,ff))" \
+HANDOFF_SDC_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode):ss $(mode):tt $(mode):ff)
+handoff_sdc_check = HANDOFF_LIBS_SS="$$($(call handoff_libs,ss))" HANDOFF_LIBS_TT="$$($(call handoff_libs,tt))" \
+  HANDOFF_LIBS_FF="$$($(call handoff_libs,ff))" \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef \
   flow/handoff/sdc_check.sh $(1) $(2) $(3)
 
@@ -185,9 +201,9 @@ handoff-sdc-check: $(addprefix handoff-sdc-,$(HANDOFF_MODES)) handoff-spef
 # of the read port (tests/cases/sdc_broken.py)
 handoff-sdc-check-broken:
 	set -euo pipefail
-	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr_func.sdc)
+	$(call handoff_need,$(HANDOFF_DIR)/lundy_btr_func_ss.sdc)
 	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECK)/sdc_broken_input
-	$(PYTHON) tests/cases/sdc_broken.py $(HANDOFF_DIR)/lundy_btr_func.sdc $(HANDOFF_CHECK)/sdc_broken_input/lundy_btr_func.sdc
+	$(PYTHON) tests/cases/sdc_broken.py $(HANDOFF_DIR)/lundy_btr_func_ss.sdc $(HANDOFF_CHECK)/sdc_broken_input/lundy_btr_func_ss.sdc
 	if $(call handoff_sdc_check,$(HANDOFF_CHECK)/sdc_broken_input,$(HANDOFF_CHECK)/sdc_broken,func:ss) \
 	    > $(HANDOFF_LOGS)/sdc_check_broken.log 2>&1; then
 	  echo "handoff-sdc-check passed a broken SDC"

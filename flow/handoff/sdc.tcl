@@ -1,8 +1,26 @@
-# Constraints of one mode as read on the routed block, written out whole
+# Constraints of one mode at one corner, written whole from a fresh sta session on the hand-off netlist,
+# the corner's Liberty and the hand-off SPEF, which is how an integrator reads them.
+#
+# The port budgets of the mode's SDC count from the register nearest the mean clock arrival at the corner
+# of the session (-reference_pin), so each corner has an SDC of its own. Written from the hand-off views,
+# every object is named as the netlist names it.
 
-source [file join [file dirname [info script]] load.tcl]
+suppress_msg 1212
+foreach file $::env(HANDOFF_LIBS) {
+  read_liberty $file
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design lundy_btr
+# Parasitics come first: the budgets are measured on the annotated tree as the constraints are read
+read_spef $::env(HANDOFF_SPEF)
 
-write_sdc -no_timestamp $::env(HANDOFF_OUT)
+# As sign-off reads the mode: the tree is built, scan_en is held by its port, the clocks are propagated
+unset -nocomplain ::env(LUNDY_SCAN_EN_FREE) ::env(LUNDY_SCAN_EN_ON_FLOPS)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp -digits 6 $::env(HANDOFF_OUT)
 
 # The derates name the PLL by this corner's library (lundy_pll_ss), so they match at no other corner.
 # Name the cell in any library instead.

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Reads the hand-off SDCs back: sdc_check.sh SDC_FOLDER OUT_FOLDER MODE:CORNER...
-# For each mode and corner, one fresh sta session with the hand-off SDC (SDC_FOLDER/lundy_btr_MODE.sdc) and
+# For each mode and corner, one fresh sta session with the corner's hand-off SDC (SDC_FOLDER/lundy_btr_MODE_CORNER.sdc) and
 # one with the flow's SDC (constraints/lundy_btr_MODE.sdc), both on the hand-off netlist, the corner's
 # Liberty (HANDOFF_LIBS_SS, HANDOFF_LIBS_FF, HANDOFF_LIBS_TT) and the hand-off SPEF (HANDOFF_SPEF). Four
 # sessions run at a time. sdc_compare.py then judges each pair; the script fails with it.
@@ -24,7 +24,7 @@ for pair in "${pairs[@]}"; do
   libs=${!libs_name:?no Liberty list for $corner}
   for kind in handoff flow; do
     if [ "$kind" = handoff ]; then
-      sdc=$sdc_folder/lundy_btr_$mode.sdc
+      sdc=$sdc_folder/lundy_btr_${mode}_$corner.sdc
     else
       sdc=constraints/lundy_btr_$mode.sdc
     fi

@@ -3,6 +3,8 @@
 # flow's own for the comparison). It prints the figures that sdc_compare.py compares and writes the
 # unconstrained endpoints to HANDOFF_OUT.
 
+# The kit's Liberty has arcs from output ports, of which the reader warns at every cell
+suppress_msg 1212
 foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
 }
@@ -35,7 +37,7 @@ proc worst {side} {
   sta::redirect_string_begin
   report_worst_slack -$side -digits 4
   set text [sta::redirect_string_end]
-  if {![regexp {worst slack\s+(-?[0-9.]+|INF|-INF)} $text -> slack]} {
+  if {![regexp {worst slack(?: max| min)?\s+(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
     error "no worst slack in: $text"
   }
   return $slack
