@@ -32,7 +32,7 @@ handoff_libs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 handoff_need = if [ ! -s "$(1)" ]; then echo "handoff: $(1) is missing or empty" >&2; exit 1; fi
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_VIEWS)) handoff-lef-check-broken handoff-spef-check-broken \
-  handoff-sdc-check-broken handoff-doc
+  handoff-sdc-check-broken handoff-timing-compare handoff-doc
 
 # One session at a time, since each takes four threads and about 2.5 GB
 .NOTPARALLEL: handoff
@@ -196,6 +196,15 @@ handoff-sdc-check: $(addprefix handoff-sdc-,$(HANDOFF_MODES)) handoff-spef
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK)/sdc,$(HANDOFF_SDC_PAIRS)) 2>&1 | tee $(HANDOFF_LOGS)/sdc_check.log
 	grep -q "^handoff-sdc-check: PASS" $(HANDOFF_LOGS)/sdc_check.log
+
+# Worst slack of the flow's SDC on the hand-off views against sign-off's figures, from the read-back
+# sessions of handoff-sdc-check and the last sign-off run's report
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+handoff-timing-compare:
+	set -euo pipefail
+	$(call handoff_need,$(HANDOFF_SIGNOFF_REPORT))
+	$(PYTHON) flow/handoff/timing_compare.py $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_CHECK)/sdc func shift \
+	  2>&1 | tee $(HANDOFF_LOGS)/timing_compare.log
 
 # The check must fail a functional SDC that names a port the netlist lacks and has lost the output delays
 # of the read port (tests/cases/sdc_broken.py)
