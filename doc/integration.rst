@@ -48,11 +48,14 @@ or when a check fails or cannot run.
      - The flow's extraction. ASAP7 has one RC set, so this one file serves the
        SS, TT and FF views alike. It is read back against the netlist, and a
        driver without parasitics is allowed only where its net has no load.
-   * - ``lundy_btr_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - The constraints of each mode as read on the routed block at SS, written
-       whole, board driver (BUFx2) and 10 fF loads included. The port delays
-       refer to the clock pin of the register nearest the mean arrival
-       (``-reference_pin``), as sign-off reads them.
+   * - ``lundy_btr_func_ss.sdc``, ``_tt``, ``_ff``, and the same for
+       ``shift`` and ``capture``
+     - The constraints of each mode at each corner, written whole, board driver
+       (BUFx2) and 10 fF loads included, from an OpenSTA session on the
+       hand-off netlist, SPEF and the corner's Liberty. The port delays refer to
+       the clock pin of the register nearest the mean arrival at that corner
+       (``-reference_pin``), so each corner has its own file. Read back by
+       ``make handoff-sdc-check`` (see `Constraints read-back`_).
    * - ``lundy_btr_core_ports_ss.csv``, ``_tt``, ``_ff``
      - Setup, hold and clock-to-output of every core-domain port against
        ``core_clk_out`` (see `Core-domain ports`_)
@@ -62,6 +65,27 @@ or when a check fails or cannot run.
 The timing models are written from the constraints without their board driver.
 ``write_timing_model`` would count that driver into every arc, and the chip
 brings its own.
+
+
+Constraints read-back
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sdc-check`` reads each hand-off SDC at SS, TT and FF in a fresh
+OpenSTA session on the hand-off netlist, the corner's Liberty and the SPEF, and
+reads the project's own SDC of the mode the same way beside it. It fails when the
+hand-off SDC names an object that the netlist lacks, leaves a clock ideal, leaves
+unconstrained an endpoint that the project's SDC constrains, or gives a worst
+setup or hold more than 0.5 ps from the project's SDC. ``make
+handoff-sdc-check-broken`` feeds it a functional SDC with the read port's output
+delays removed and a load on a port that does not exist (made by
+``tests/cases/sdc_broken.py``), and passes only if the check fails on both.
+
+Note that the kit's ICG cells pass no rising clock edge in OpenSTA while their
+scan enable is held at 1. The shift SDCs therefore hold the SE pins of the scan
+flops at 1 instead of the ``scan_en`` port, as the flow's own hold repair and the
+shift models do. Held at the port, the case left 8,679 scan inputs behind the
+clock gates untimed in an OpenSTA session on the clock-tree database (a trial of
+the scripts), and 6 endpoints with the case on the flops.
 
 
 Outline and pins

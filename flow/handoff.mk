@@ -166,7 +166,7 @@ handoff-lib-check:
 # The constraints of each mode at each corner, written from sta sessions on the hand-off netlist and SPEF
 # (flow/handoff/sdc.tcl), the three corners side by side
 handoff_sdc_session = HANDOFF_LIBS="$$($(call handoff_libs,$(2)))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef HANDOFF_SDC=constraints/lundy_btr_$(1).sdc HANDOFF_CORNER=$(2) \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/lundy_btr.spef HANDOFF_SDC=constraints/lundy_btr_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
   HANDOFF_OUT=$(HANDOFF_DIR)/lundy_btr_$(1)_$(2).sdc sta -no_init -no_splash -threads 2 -exit flow/handoff/sdc.tcl \
   > $(HANDOFF_LOGS)/lundy_btr_$(1)_$(2).sdc.log 2>&1
 

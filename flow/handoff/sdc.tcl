@@ -14,8 +14,13 @@ link_design lundy_btr
 # Parasitics come first: the budgets are measured on the annotated tree as the constraints are read
 read_spef $::env(HANDOFF_SPEF)
 
-# As sign-off reads the mode: the tree is built, scan_en is held by its port, the clocks are propagated
+# As sign-off reads the mode: the tree is built and the clocks are propagated. Sign-off times shift with
+# a Liberty view of the ICG cells that passes the clock while their scan enable is held at 1, and stock
+# OpenSTA does not, so the shift SDC holds the scan flops' SE pins instead of the scan_en port.
 unset -nocomplain ::env(LUNDY_SCAN_EN_FREE) ::env(LUNDY_SCAN_EN_ON_FLOPS)
+if {$::env(HANDOFF_MODE) eq "shift"} {
+  set ::env(LUNDY_SCAN_EN_ON_FLOPS) 1
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

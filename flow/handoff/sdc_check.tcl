@@ -12,11 +12,15 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design lundy_btr
 read_spef $::env(HANDOFF_SPEF)
 
-# The flow's SDC is read as sign-off reads it: the tree is built, scan_en is held by its port, and the
-# clocks are propagated after it. The hand-off SDC must carry all of that itself.
+# The flow's SDC is read as the hand-off SDC was written (sdc.tcl): the tree is built, the clocks are
+# propagated after it, and in shift the case is on the scan flops. The hand-off SDC must carry all of that
+# itself.
 set flow_sdc [expr {$::env(HANDOFF_SDC_KIND) eq "flow"}]
 if {$flow_sdc} {
   unset -nocomplain ::env(LUNDY_SCAN_EN_FREE) ::env(LUNDY_SCAN_EN_ON_FLOPS)
+  if {$::env(HANDOFF_MODE) eq "shift"} {
+    set ::env(LUNDY_SCAN_EN_ON_FLOPS) 1
+  }
   set ::clock_tree_built 1
 }
 puts "SDC-READ-BEGIN"
