@@ -1,6 +1,11 @@
 # Edits of the buffer ECO on the routed database, run by eco_buffers.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+# The first round edits the swap ECO's database, a later one the routed result of the round before
+if {[info exists ::env(LUNDY_ECO_INPUT)] && $::env(LUNDY_ECO_INPUT) ne ""} {
+  load_design [file tail $::env(LUNDY_ECO_INPUT)] 5_route.sdc
+} else {
+  load_design 5_4_eco.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -3,6 +3,7 @@
 set mode $::env(LUNDY_ECO_MODE)
 set corner $::env(LUNDY_ECO_CORNER)
 set actions $::env(LUNDY_ECO_ACTIONS)
+set ::eco_prefix [expr {[info exists ::env(LUNDY_ECO_PREFIX)] && $::env(LUNDY_ECO_PREFIX) ne "" ? $::env(LUNDY_ECO_PREFIX) : "ecobuf_"}]
 foreach lib $::env([dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]) {
   read_liberty $lib
 }
@@ -139,7 +140,7 @@ if {"slew" in $actions} {
       }
     }
     set index [llength [concat $edits $new_edits]]
-    set edit [concat [list repeater $net $repeater_master ecobuf_${index}_] $far]
+    set edit [concat [list repeater $net $repeater_master ${::eco_prefix}${index}_] $far]
     apply_edit $edit
     lappend new_edits $edit
     puts "ECO: slew on $net, a repeater ahead of [llength $far] loads"
@@ -176,7 +177,7 @@ if {"hold" in $actions} {
     set count 0
     while {[end_slack $pin min] < $hold_target && $count < $most_buffers} {
       set index [llength [concat $edits $new_edits]]
-      set edit [list buffer $endpoint $buffer_master ecobuf_${index}_]
+      set edit [list buffer $endpoint $buffer_master ${::eco_prefix}${index}_]
       apply_edit $edit
       lappend new_edits $edit
       incr count
