@@ -53,9 +53,13 @@ if {[info exists ::env(CAPTURE_SPEF)] && $::env(CAPTURE_SPEF) ne ""} {
   read_spef $::env(CAPTURE_SPEF)
   set parasitics "read from $::env(CAPTURE_SPEF)"
 } elseif {$routed_nets > 0} {
+  # The extraction annotates the database only, so the timer gets the wires through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set parasitics "extracted from the routing of $routed_nets nets"
+  set own_spef [file rootname $::env(CAPTURE_REPORT)].spef
+  write_spef $own_spef
+  read_spef $own_spef
+  set parasitics "extracted from the routing of $routed_nets nets into $own_spef"
 } else {
   source [file join [file dirname [info script]] .. flow layer_rc.tcl]
   estimate_parasitics -placement
