@@ -106,7 +106,11 @@ handoff-netlist:
 handoff_spef_check = HANDOFF_LIBS="$$($(call handoff_libs,ss))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lundy_btr.v \
   HANDOFF_SPEF=$(1) sta -no_init -no_splash -threads 4 -exit flow/handoff/spef_check.tcl
 
-# The SPEF is the flow's, read back against the hand-off netlist as an integrator reads the pair
+handoff_spef_check_db = HANDOFF_LIBS="$$($(call handoff_libs,ss))" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(1) \
+  $(HANDOFF_OPENROAD) flow/handoff/spef_check_db.tcl
+
+# The SPEF is the flow's, read back against the hand-off netlist as an integrator reads the pair, and onto
+# the database as the flow's own sessions read it
 handoff-spef: handoff-netlist
 	set -euo pipefail
 	$(call handoff_need,$(HANDOFF_SPEF))
@@ -114,6 +118,8 @@ handoff-spef: handoff-netlist
 	$(call handoff_spef_check,$(HANDOFF_DIR)/lundy_btr.spef) 2>&1 | tee $(HANDOFF_LOGS)/spef_check.log
 	grep -q "^handoff-spef: PASS" $(HANDOFF_LOGS)/spef_check.log
 	! grep -i "not found" $(HANDOFF_LOGS)/spef_check.log | grep -v "^SPEF names not found in the netlist: 0$$"
+	$(call handoff_spef_check_db,$(HANDOFF_DIR)/lundy_btr.spef) 2>&1 | tee $(HANDOFF_LOGS)/spef_check_db.log
+	grep -q "^handoff-spef-db: PASS" $(HANDOFF_LOGS)/spef_check_db.log
 
 # The check must fail a copy with one net renamed (tests/cases/spef_broken.py)
 handoff-spef-check-broken:
@@ -126,6 +132,11 @@ handoff-spef-check-broken:
 	  exit 1
 	fi
 	grep -q "^SPEF names not found in the netlist: 1$$" $(HANDOFF_LOGS)/spef_check_broken.log
+	if $(call handoff_spef_check_db,$(HANDOFF_CHECK)/broken.spef) > $(HANDOFF_LOGS)/spef_check_db_broken.log 2>&1; then
+	  echo "handoff-spef database check passed a broken SPEF"
+	  exit 1
+	fi
+	grep -q "^SPEF names not found in the database: 1$$" $(HANDOFF_LOGS)/spef_check_db_broken.log
 	echo "handoff-spef check failed the broken SPEF as it should"
 
 # Timing views, one mode and one corner a session: with several corners loaded, the fast view got the slow
