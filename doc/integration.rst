@@ -34,6 +34,9 @@ or when a check fails or cannot run.
        layouts. The outline layer (235/0) carries the L, where the flow writes
        the bounding box. The script checks that the layout fills the abstract's
        box, that no shape lies in the notch and that no other cell is empty.
+       ``make handoff-gds-decks`` runs sign-off's DRC and LVS on this file
+       itself; on the release 1.0.1 candidate both passed (DRC 3 of 3, LVS 7
+       of 7 items).
    * - ``lundy_btr.lef``
      - Abstract from ``write_abstract_lef``, with every obstruction cut to the L.
        Pins are on their routed layers and shapes, supplies as the M9 straps.
@@ -45,9 +48,15 @@ or when a check fails or cannot run.
    * - ``lundy_btr.v``
      - Gate netlist without supply pins and without the physical-only cells
    * - ``lundy_btr.spef``
-     - The flow's extraction. ASAP7 has one RC set, so this one file serves the
-       SS, TT and FF views alike. It is read back against the netlist, and a
-       driver without parasitics is allowed only where its net has no load.
+     - The flow's final extraction (OpenRCX with the platform's rules and the
+       kit's via resistances). ASAP7 has one RC set, so this one file serves the
+       SS, TT and FF views alike. On the release 1.0.1 candidate its values equal
+       sign-off's extraction at all three corners; sign-off writes the same names
+       with plain slashes under its own divider. It is read back against the
+       netlist: every name must be found, and a driver without parasitics is
+       allowed only where its net has no load. ``make
+       handoff-spef-check-broken`` renames one net in a copy
+       (``tests/cases/spef_broken.py``) and passes only if the check fails.
    * - ``lundy_btr_func_ss.sdc``, ``_tt``, ``_ff``, and the same for
        ``shift`` and ``capture``
      - The constraints of each mode at each corner, written whole, board driver

@@ -194,3 +194,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 15,527
+   * - Release 1.0.1 run from an empty build folder (``runs/2026-12-24-release-1.0.1-run.rst``)
+     - clean clone of 8759b84, empty build folder
+     - whole flow to GDS in 3 h 44 min, sign-off in a second ``make signoff``: SIGNOFF FAIL on one hold miss; own scripts but capture_sta and clock_skew pass; ``make handoff`` passes
+     - +2.38 (SS, extracted)
+     - 0.0
+     - +5.33 func (FF), -5.00 shift (FF), -5.0 capture (FF, own script)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 15,526

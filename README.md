@@ -27,6 +27,13 @@ ends with an error. That budget is the plan's, not a target of the
 specification, and it stays open on the pending list. The figures below name the
 run they come from, and the commit of each run is in `runs/runs.rst`.
 
+The run for release 1.0.1 from an empty build folder (checkout of commit
+8759b84, `runs/2026-12-24-release-1.0.1-run.rst`) gave SIGNOFF FAIL on one hold
+miss of 5.0 ps in shift at FF, which the buffer ECO left once the copied clock
+gate's branch was timed with its wires. Release 1.0.1 is therefore not tagged,
+and release 1.0 stays the signed-off state. The figures below remain sign-off
+6's.
+
 ![Routed lundy_btr](doc/images/layout.png)
 
 The picture is drawn by `scripts/layout_picture` from the routed database of
@@ -120,18 +127,44 @@ Open:
 - The hold-buffer count fell by a tenth (12,307 to 11,098 before the ECO's 44),
   not more. Most of the buffers pay for the 15 ps repair margin and the derates
   on the uncommon part of the tree (`runs/2026-12-23-clock-tree-2.rst`).
-- `scripts/capture_sta` and `scripts/clock_skew` time with sign-off's
-  extraction. On sign-off 5's database, the capture script's own extraction
-  read up to 43 ps less hold than sign-off's, and the cause was not found. The
-  OpenROAD sessions of the flow and the hand-off read the flow's SPEF, in which
-  two names of a cloned clock gate in `u_blind` do not match the netlist, so
-  those sessions time that one gated branch without its wires.
-- The stamps of the two ECO stages hash the absolute path of their script, which
-  the stage passes to the flow as `RUN_SCRIPT`. A checkout at another path
-  therefore runs both ECO stages and the finish again, though their content is
-  the same. The release run met this (`runs/2026-12-23-release-1.0.rst`).
-- The CI run of commit 21adeb3 passed in 976 s. Its three lanes were not timed
+- Release 1.0.1 is not tagged. Its run from an empty build folder
+  (`runs/2026-12-24-release-1.0.1-run.rst`, checkout of commit 8759b84) built
+  the block to GDS with every stage as designed, but the buffer ECO left one hold
+  miss in shift at FF (-5.0 ps on the ingress input `re_symbol[2]`), which
+  sign-off confirmed. The ECO stage now works in rounds (commit f6482a4), and its
+  second round is planned but not yet routed or signed off.
+- The CI run of commit d653c18 passed in 1242 s. Its three lanes were not timed
   one by one since.
+
+## Since release 1.0
+
+These changes are on the main branch and in no release yet. The run from an
+empty build folder (`runs/2026-12-24-release-1.0.1-run.rst`) judged the first
+five; the ECO rounds have had no whole run.
+
+- The flow stages' stamps no longer depend on the checkout's path, each stage
+  prints its time, and `make flow-dry-run` says which stages would run. A clone at
+  another path on the same build folder redoes no stage, and a one-character
+  change to an ECO script redoes that stage and those after it.
+- The tree builder's copy of engine 1's clock gate is renamed with escaped
+  slashes after the tree is built (`flow/flat_names.tcl`), so the flow's SPEF
+  matches the database and the netlist; the finish stage stops if such a name
+  is left. The flow's SPEF equals sign-off's extraction in every value.
+- `scripts/capture_sta` reads its own extraction back into the timer. Before,
+  it timed without wires, which was the cause of the gap to sign-off's
+  extraction (-43.3 ps at FF where sign-off's SPEF gives -5.0 ps on the same
+  database).
+- Hand-off: the SPEF is read back onto the netlist and onto the database; the
+  SDCs are written per mode and corner from sta sessions on the hand-off views
+  and read back against the project's SDC (`make handoff-sdc-check`); sign-off's
+  DRC and LVS run on the hand-off GDS itself (`make handoff-gds-decks`, through
+  the `gds` variable of the sign-off configuration); `make
+  handoff-timing-compare` sets the hand-off timing against sign-off's. Each check
+  has a broken case that fails.
+- `scripts/power_split` splits sign-off's power report and the cell area by
+  group (`runs/2026-12-24-power-split.rst`).
+- The buffer ECO works in up to three rounds, each later round mending what the
+  routed result's reports show (commit f6482a4).
 
 ## Release 1.0
 
@@ -160,6 +193,7 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
     make unit          # the unit benches against the reference model
     make place         # synthesis, floorplan and placement under build/flow
     make finish        # on to the clock tree, routing, the ECO stages and the GDS
+    make flow-dry-run  # which flow stages a make finish would run, running none
     make signoff       # the full sign-off run
 
 `build/` is where every result goes; it may be a link to a folder outside the
@@ -175,16 +209,22 @@ checkout. Flow stages rerun when the content of their inputs changes.
     make handoff-lib-shift-ss     # lundy_btr_shift_ss.lib (also -tt, -ff), scan shift model
     make handoff-port-timing-ss   # lundy_btr_core_ports_ss.csv (also -tt, -ff), core ports against core_clk_out
     make handoff-netlist          # lundy_btr.v, the gate netlist
-    make handoff-spef             # lundy_btr.spef, the flow's extraction, read back against the netlist
-    make handoff-sdc-func         # lundy_btr_func.sdc (also -shift, -capture)
+    make handoff-spef             # lundy_btr.spef, the flow's extraction, read back onto the netlist and the database
+    make handoff-sdc-func         # lundy_btr_func_ss.sdc, _tt, _ff (also -shift, -capture)
+    make handoff-sdc-check        # each SDC read back at SS, TT and FF against the project's SDC
+    make handoff-gds-decks        # sign-off's DRC and LVS on lundy_btr.gds
+    make handoff-timing-compare   # hand-off timing against the last sign-off run's figures
     make handoff-pll              # the PLL's LEF, Liberty and model
     make handoff-doc              # the port tables of doc/integration.rst from the last make handoff
 
 The views come from `HANDOFF_ODB`, by default the flow's `6_final.odb`, and
 the GDS and SPEF from the files of the same name beside it. ASAP7 has one RC
-set, so the one SPEF serves all three corners. Each timing model and port table
+set, so the one SPEF serves all three corners, and on the release 1.0.1
+candidate it equals sign-off's extraction. Each timing model and port table
 is written in an OpenROAD session of its own with that corner's Liberty only.
-`doc/integration.rst` says what each view holds, which ports are timed in the
+The broken cases `make handoff-lef-check-broken`,
+`handoff-spef-check-broken` and `handoff-sdc-check-broken` must fail their
+check. `doc/integration.rst` says what each view holds, which ports are timed in the
 Liberty and which in the tables, and why. The trial on build 2 before the
 buffer ECO is recorded in `runs/2026-12-23-handoff-trial.rst`, and the views of
 the signed-off database in `runs/2026-12-23-release-1.0.rst`.
