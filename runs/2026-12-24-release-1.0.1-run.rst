@@ -144,7 +144,16 @@ the buffer ECO's other edits (17 fewer delay buffers).
 The fix is a second round of the same views on the routed result
 (``flow/eco_buffers.tcl``, commit f6482a4), with at most three rounds. Its views,
 run on a copy of this run's routed result, list 24 delay buffers, 23 of them for
-shift at FF, and predict shift hold at FF of +5.27 ps. The round was not routed.
+shift at FF, and predict shift hold at FF of +5.27 ps. Applied and routed on that
+copy by the stage's own apply script (0 router violations), the round's reports
+read every view without a hold miss or a slew pin::
+
+   ECO view func fast: after setup 241.37 ps, hold 5.42 ps, 0 slew pins
+   ECO view shift typical: after setup 4528.18 ps, hold 12.16 ps, 0 slew pins
+   ECO view shift fast: after setup 4612.69 ps, hold 5.42 ps, 0 slew pins
+   ECO view capture fast: after setup 4612.69 ps, hold 5.42 ps, 0 slew pins
+
+This trial ran outside the stage and was not signed off.
 
 Stamps
 ------
@@ -323,7 +332,7 @@ Not run or not checked
 ----------------------
 
 - Release 1.0.1 was not tagged, since its run did not sign off.
-- The buffer ECO's second round was planned on a copy of the routed result and
-  not routed, so the fix has no routed figure yet.
+- The buffer ECO's second round was routed only as a trial on a copy, outside
+  the stage, and not signed off; the stage itself has had no run with rounds.
 - The swap count of release 1.0's ECO (15 in its record) was not compared with a
   log.

@@ -131,8 +131,10 @@ Open:
   (`runs/2026-12-24-release-1.0.1-run.rst`, checkout of commit 8759b84) built
   the block to GDS with every stage as designed, but the buffer ECO left one hold
   miss in shift at FF (-5.0 ps on the ingress input `re_symbol[2]`), which
-  sign-off confirmed. The ECO stage now works in rounds (commit f6482a4), and its
-  second round is planned but not yet routed or signed off.
+  sign-off confirmed. The ECO stage now works in rounds (commit f6482a4). A
+  second round routed as a trial on a copy of that database read every ECO view
+  without a hold miss (shift at FF +5.42 ps); it has not been run as the stage or
+  signed off.
 - The CI run of commit d653c18 passed in 1242 s. Its three lanes were not timed
   one by one since.
 
