@@ -7,9 +7,9 @@ read port and descriptors, and is configured over AHB-Lite. The neighbours clock
 their core-domain ports from ``core_clk_out``, the block's own core clock, which
 the PLL makes from a 19.2 MHz reference.
 
-The figures here come from the signed-off database, build 2 with the buffer ECO,
-and from its whole sign-off run (sign-off 6 in the run records), unless a figure
-names another run.
+The figures here come from the signed-off database of release 1.0.1 and from its
+whole sign-off run (*Release 1.0.1 run* in the run records), unless a figure names
+another run.
 
 
 Hand-off views
@@ -453,7 +453,7 @@ The static drop was taken at SS (0.63 V) with these loads:
    * - Logic
      - the power at the activity of the testbench's workload run
 
-.. list-table:: Static IR drop at SS, sign-off 6
+.. list-table:: Static IR drop at SS, release 1.0.1 run
    :header-rows: 1
 
    * - Rail
@@ -482,7 +482,7 @@ derates instead of 5% for that reason. Every timing figure of a path through an
 SRAM is therefore an estimate, the ring's read path among them. The port tables
 are not, since every core-domain port is registered at the boundary and the core
 clock is defined at the PLL output, after the model. The IR drop and the block's
-power (124.2 mW at sign-off 6) rest on the macro powers above and on the macros'
+power (124.2 mW in the release 1.0.1 run) rest on the macro powers above and on the macros'
 abstracts, so they are estimates too. The GDS holds no SRAM or PLL layout, so DRC
 and LVS of the block cover its own cells and wiring and take the macros by their
 LEF views only.

@@ -203,3 +203,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 15,526
+   * - Release 1.0.1 run (``runs/2026-12-24-release-1.0.1.rst``)
+     - clean clone of bd9f227, empty build folder; sign-off from c502153 on the same folder
+     - whole flow to GDS in 3 h 29 min with the buffer ECO in two rounds, sign-off in a second ``make signoff``: SIGNOFF PASS; own scripts as listed in the record; ``make handoff`` passes
+     - +2.38 (SS, extracted)
+     - 0.0
+     - +5.42 func (FF), +5.42 shift (FF), +5.4 capture (FF, own script)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 15,528
