@@ -188,3 +188,66 @@ whose run has not been made yet say so.
        run
 
 The severities of S1 to S6 are our own grading of the failing cases.
+
+Review of the release 1.1 changes
+---------------------------------
+
+For release 1.1 the plan adds a clock gate to each of the 20 single-port SRAM
+wrappers, enabled by the SRAM's chip enable, and puts the scan chains in the order
+of the clock tree's leaves once the tree is built. A reviewer who had no part in
+the change got the requirements and the changed plan, and showed the four faults
+below. The scan order is in the flow (``flow/scan_restitch.tcl``). The SRAM gates
+are not built yet, so their rows name the runs still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - An SRAM's leaf is taken from the nearest register's leaf net, which may lie
+       under one of the four datapath gates. A soft buffer tapped under the
+       demapper's gate gets no clock edge when the engines read it after the
+       demapper has gone idle, keeps returning the last word written, and every
+       candidate of that carrier fails its CRC.
+     - high
+     - The SRAM's gate is joined only to a net of the ungated core tree, so its
+       own gate is the only gate on its clock path. The plan states the rule.
+     - A check in the clock-tree stage that traces each SRAM clock pin back to
+       the clock mux and finds exactly one gate, and the bench on the final
+       netlist (not yet built)
+   * - P2
+     - The gate adds about one buffer delay (30 ps at SS, 18 ps at FF) to the
+       SRAM's clock, which is half of the planned 60 and 36 ps offset. At FF a
+       register-to-SRAM path then needs 60 ps of delay where it needed 42 ps, so
+       the 138 inputs of each ring bank take hold buffers in the channels.
+     - medium
+     - The gate takes the place of the SRAM's leaf buffer, on the net that drives
+       the nearest register's leaf, so the SRAM's clock passes as many stages as
+       before.
+     - ``scripts/clock_skew`` on the SRAM clock pins at SS and FF against the
+       offsets, and the count of hold buffers on SRAM inputs (not yet built)
+   * - P3
+     - If the IR check took the macros' power from the views and the activity, the
+       gated SRAMs would read 2.2 mW for all 22, far below the specification's
+       45.6 mW, and the IR figures would be too low.
+     - medium
+     - Sign-off's power check adds the specification's figures (2.5, 0.8 and
+       1.2 mW) to each macro's own power (``runs/2026-12-24-power-split.rst``).
+       Whether its ir check takes the same figures has not been read from its
+       report yet.
+     - The macro loads in the ir check's report of the release 1.1 run (not yet
+       run)
+   * - P4
+     - The 2.64 mW per SRAM and the 52.8 mW saving rest on the abstract views,
+       which charge an idle clock edge as much as an access, and were not marked
+       as estimates.
+     - low
+     - The plan marks them as estimates.
+     - Plan text
+
+The severities are the reviewer's.

@@ -135,6 +135,10 @@ foreach entry $::forwarded_clock_pins {
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] cts_balance.tcl]
 
+# Scan chains in the order of the built tree's leaves, before any hold repair (scan_restitch.tcl)
+source [file join [file dirname [info script]] scan_restitch.tcl]
+scan_restitch $block
+
 # Port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)
