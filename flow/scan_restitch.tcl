@@ -8,19 +8,10 @@
 # flops of one leaf net follow each other, and the leaves follow a serpentine over their centres.
 # A synchronizer's first stage stays directly ahead of its second stage, so no chain ends on a first
 # stage. The SI links are rewired without moving any cell, before the timing repair of the tree stage.
+# net_driver comes from cts_balance.tcl, which the tree stage sources first.
 
 proc restitch_is_flop {inst} {
   return [regexp {^SDFH} [[$inst getMaster] getName]]
-}
-
-# The instance that drives a net, or "" when a port or nothing drives it
-proc restitch_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # The scan input that a net reaches, directly or through single-input buffers, or "" when none does
@@ -90,7 +81,7 @@ proc restitch_disconnect {iterm} {
     if {$loads > 0 || [llength [$net getBTerms]] > 0} {
       return
     }
-    set driver [restitch_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "" || [restitch_is_flop $driver] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]
         || [regexp {^scan_(in|out)_buffer_} [$driver getName]]} {
       return
