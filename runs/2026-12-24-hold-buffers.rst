@@ -82,7 +82,9 @@ and then again on the result, it gave::
    Scan restitch: 16 chains, links across leaves 1076 -> 1076, length 42227 -> 42227 um, 0 buffers removed
 
 (the 7,012 buffers there were that database's hold buffers on the old links; the
-second pass shows that the order is stable).
+second pass shows that the order is stable). With chain 3's output buffer removed
+from that database, the script stops (``Scan restitch: chain 3 lacks a port
+buffer``, exit code 1).
 
 Trial at the clock-tree stage
 -----------------------------
