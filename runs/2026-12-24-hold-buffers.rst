@@ -11,15 +11,15 @@ Where they sit
 --------------
 
 ``scripts/hold_sinks.tcl`` reads a database and, for every register data pin
-(D or SI), counts the hold buffers (``hold*``) in series ahead of it and whether
+(D or SI), counts the hold buffers (``hold`` and a number, in any module) in series ahead of it and whether
 the register that drives the chain hangs on the same clock leaf net as the one
 it feeds. On the final database of the candidate run (checkout of commit
 8759b84, ``runs/2026-12-24-release-1.0.1-run.rst``)::
 
    LUNDY_ODB=.../6_final.odb openroad -no_init -no_splash -threads 1 -exit scripts/hold_sinks.tcl
-   hold buffers: 9309
-     master BUFx2_ASAP7_75t_R: 9309
-   hold buffers in series chains ahead of a register's D or SI: 8359
+   hold buffers: 11098
+     master BUFx2_ASAP7_75t_R: 11098
+   hold buffers in series chains ahead of a register's D or SI: 8362
    register data pins: D 14367, SI 14364
 
 The script stops with an error and exit code 1 on a missing database and on a
@@ -48,13 +48,14 @@ database without hold buffers (both run, the second on the synthesis database).
      - 7,636
    * - D
      - any
-     - 14,075
-     - 77
+     - 14,072
+     - 80
      - 215 (2 or 3)
-     - 627
+     - 630
 
-Five more SI pins, fed from the scan port buffers, have one buffer each. So
-7,636 of the 9,309 hold buffers (82%) sit on scan links between two flops on
+Five more SI pins, fed from the scan port buffers, have one buffer each. The
+other 2,736 buffers stand where a net branches, ahead of several loads. So
+7,636 of the 11,098 hold buffers (69%) sit on scan links between two flops on
 different leaf nets, and a link inside one leaf almost never needs one. The
 chains are stitched by placement after global placement (``flow/scan_stitch.tcl``),
 before the tree exists, so 8,170 of the 14,348 links from flop to flop cross from one
@@ -117,9 +118,12 @@ against the candidate's same stage:
    * - capture mode, SS and FF
      - 0 and 5
      - 0 and 0
-   * - ``hold*`` buffers in the stage's database (``scripts/hold_sinks.tcl``)
-     - 8,616
-     - 2,524
+   * - hold buffers in the stage's database (``scripts/hold_sinks.tcl``)
+     - 10,361
+     - 4,320
+   * - hold buffers added by the repair at global route (trial run on to that stage)
+     - 737
+     - 270
 
 In the trial's database 13,217 SI links stay inside a leaf (50 of them with one
 buffer) and 1,075 cross leaves (586 with buffers, 892 buffers in all).
@@ -135,6 +139,11 @@ are not balanced against each other, and the hclk registers are clocked about
 ps``). Lining the two trees up in the test modes is a change of the clock
 structure and is not made here.
 
-Not done here: the trial stopped at the clock-tree stage, so the hold buffers
-that global route and the ECO stages add, the setup after routing, the area and
+At global route the trial read a worst setup slack of -3.69 ps (-2.00 ps in the
+release 1.0.1 run at the same stage, which ended at +2.38 ps after routing and the
+ECOs), a wire length of 995,192 um against 1,029,788 um, and 41,524 um2 of design
+area against 41,999 um2 (macros included).
+
+Not done here: the trial stopped at global route, so the hold buffers that the
+ECO stages add, the setup after routing, the area and
 the sign-off figures are not measured with the change. It has had no whole run.

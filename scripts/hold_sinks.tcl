@@ -1,5 +1,5 @@
 # Where the hold buffers of a routed lundy_btr database sit.
-# For every register data pin (D or SI) the chain of hold buffers (instances named hold*) in series
+# For every register data pin (D or SI) the chain of hold buffers (instances named hold followed by a number, in any module) in series
 # ahead of it is counted, and the register or cell that drives the chain is found. Each chain is then
 # counted by pin, by length and by whether its driving register hangs on the same clock leaf net as the
 # register it feeds (a common clock path up to the leaf) or not.
@@ -49,7 +49,7 @@ proc input_net {inst} {
 array set hold_masters {}
 set hold_total 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     incr hold_total
     set master [[$inst getMaster] getName]
     if {![info exists hold_masters($master)]} { set hold_masters($master) 0 }
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
     set source ""
     while {1} {
       set source [driver_of $net]
-      if {$source eq "" || ![string match hold* [$source getName]]} break
+      if {$source eq "" || ![regexp {(^|/)hold[0-9]+$} [$source getName]]} break
       incr length
       set net [input_net $source]
       if {$net eq "NULL" || $length > 100} {
