@@ -3,7 +3,7 @@
 # chain often hang on different leaf nets of the tree. Such a link has only the tree above the two leaves
 # in common, and at FF it paid for the hold uncertainty, the derates on the uncommon part and the 15 ps
 # repair margin with hold buffers: on the release 1.0.1 candidate 5,162 of the 8,165 links across leaves
-# took 7,732 buffers, while of the 6,165 links within a leaf 91 took one (scripts/hold_sinks.tcl).
+# took 7,636 buffers, while of the 6,165 links within a leaf 91 took one (scripts/hold_sinks.tcl).
 # Each chain keeps its flops, its ports and its port buffers; only the order inside it changes: the
 # flops of one leaf net follow each other, and the leaves follow a serpentine over their centres.
 # A synchronizer's first stage stays directly ahead of its second stage, so no chain ends on a first
