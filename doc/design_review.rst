@@ -196,8 +196,11 @@ For release 1.1 the plan adds a clock gate to each of the 20 single-port SRAM
 wrappers, enabled by the SRAM's chip enable, and puts the scan chains in the order
 of the clock tree's leaves once the tree is built. A reviewer who had no part in
 the change got the requirements and the changed plan, and showed the four faults
-below. The scan order is in the flow (``flow/scan_restitch.tcl``). The SRAM gates
-are not built yet, so their rows name the runs still to be made.
+below. The scan order is in the flow (``flow/scan_restitch.tcl``) and in the plan's scan
+section. The SRAM gates are not built yet, so the plan does not describe them yet
+and their rows name the runs still to be made. As reviewed, each gate takes the
+place of its SRAM's leaf buffer on the ungated core tree, its enable is the SRAM's
+chip enable, ``scan_en`` opens it, and its enable is not ORed with the reset.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +219,7 @@ are not built yet, so their rows name the runs still to be made.
        candidate of that carrier fails its CRC.
      - high
      - The SRAM's gate is joined only to a net of the ungated core tree, so its
-       own gate is the only gate on its clock path. The plan states the rule.
+       own gate is the only gate on its clock path. The plan of the gates states the rule.
      - A check in the clock-tree stage that traces each SRAM clock pin back to
        the clock mux and finds exactly one gate, and the bench on the final
        netlist (not yet built)
@@ -247,7 +250,7 @@ are not built yet, so their rows name the runs still to be made.
        which charge an idle clock edge as much as an access, and were not marked
        as estimates.
      - low
-     - The plan marks them as estimates.
-     - Plan text
+     - The plan of the gates marks them as estimates.
+     - Plan text, when the gates are built
 
 The severities are the reviewer's.

@@ -123,6 +123,24 @@ Open:
 - The CI run of commit d653c18 passed in 1242 s. Its three lanes were not timed
   one by one since.
 
+## Since release 1.0.1
+
+These changes are on the main branch and in no release yet. They have had no
+whole run.
+
+- The scan chains are put in the order of the clock tree's leaves once the tree is
+  built (`flow/scan_restitch.tcl`). On release 1.0.1's database, 7,636 of the
+  11,098 hold buffers sat on scan links between two leaves
+  (`scripts/hold_sinks.tcl`, `runs/2026-12-24-hold-buffers.rst`). A trial run of
+  the clock-tree and global-route stages on release 1.0.1's placement cut the
+  links across leaves from 8,170 to 1,076 and the hold buffers of those two stages
+  from 11,098 to 4,590, with setup at global route at -3.69 ps against -2.00 ps.
+  The routed stages, the ECOs and sign-off have not run with it.
+- The plan for release 1.1 adds a clock gate to each single-port SRAM, whose
+  clock pin draws an estimated 2.64 mW whether the SRAM is used or not. Its
+  review found four faults, listed in `doc/design_review.rst`; the gates are not
+  built yet.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the git tag `release-1.0.1`, signed off by the run recorded in
