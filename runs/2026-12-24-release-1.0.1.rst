@@ -140,7 +140,7 @@ failed on the plan's budget, as in sign-off 6, and read a little more skew::
    RESULT core       FAIL insertion_mean 553.2 ps skew 54.1 ps over 14140 registers, budget 650 and 50 ps
    RESULT core       FAIL insertion_mean 365.8 ps skew 60.3 ps over 14140 registers, budget 360 and 50 ps
 
-``check_pll_access`` was still running when this record was first written.
+``check_pll_access`` passed (``PLL ACCESS PASS``, its broken cases caught).
 
 Sign-off 6 read 54.0 and 59.9 ps. We did not trace the 0.1 and 0.4 ps of
 difference; the tree's cells are the same, and the buffer ECO's second round

@@ -20,8 +20,8 @@ ran from RTL to GDS in 3 h 29 min. The sign-off of that make was stopped after i
 slack check, which every path passed but which failed on a pending row left from
 the earlier run, and the second `make signoff` on the same folder, with the row
 removed and every stage up to date, passed all 28 checks. The project's scripts
-`check_targets`, `scan_shift`, `capture_sta` and `reset_xcheck` passed in that
-make; `check_pll_access` had not ended when this was written. One own script fails: `scripts/clock_skew`
+`check_targets`, `scan_shift`, `capture_sta`, `reset_xcheck` and
+`check_pll_access` passed in that make. One own script fails: `scripts/clock_skew`
 measures the core tree's register skew at 54.1 ps at SS and 60.3 ps at FF against
 the 50 ps that the plan budgets, so `make signoff` ends with an error. That budget
 is the plan's, not a target of the specification, and it stays open on the pending
