@@ -162,8 +162,23 @@ sign-off run. Its checks read::
    func ss: setup 2.3792 (flow 2.3792) hold 13.5726 (flow 13.5726) ps; unconstrained 1 (flow 1); objects not found 0
    PASS  lvs          7 of 7 items passed, 277 s
 
+``make handoff-timing-compare`` ran after the sign-off make. Every hold figure of
+the hand-off views is within 0.11 ps of sign-off's. Four setup figures, none of
+them at SS, differ by more than 2 ps::
+
+   func     TT     setup        173.71       175.90       +2.20  over 2 ps
+   func     FF     setup        241.37       239.31       -2.06  over 2 ps
+   shift    TT     setup       4528.18      4531.20       +3.03  over 2 ps
+   shift    FF     setup       4612.70      4610.25       -2.45  over 2 ps
+
+The earlier run read differences of up to 1.83 ps, whose cause was the register
+that the port budgets count from (a plain sta session counts the SRAM clock pins
+in the mean). We expect the same cause here but did not trace these four paths.
+
 Not run or not checked
 ----------------------
+
+- The four setup differences of the hand-off timing above 2 ps were not traced.
 
 - The run's first sign-off was stopped after its slack check, so the make that
   built the flow is not the make that signed off; the second make rebuilt no
