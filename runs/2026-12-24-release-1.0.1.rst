@@ -171,14 +171,21 @@ them at SS, differ by more than 2 ps::
    shift    TT     setup       4528.18      4531.20       +3.03  over 2 ps
    shift    FF     setup       4612.70      4610.25       -2.45  over 2 ps
 
-The earlier run read differences of up to 1.83 ps, whose cause was the register
-that the port budgets count from (a plain sta session counts the SRAM clock pins
-in the mean). We expect the same cause here but did not trace these four paths.
+The cause is the register that the port budgets count from, as in the earlier
+run's comparison: a plain sta session counts the SRAM clock pins in the mean, so
+it picks another reference register. In func the worst setup path of the hand-off
+session at TT and at FF is the input ``desc_ready`` into
+``u_tracker/u_port/desc_data[6]``, whose input delay sign-off's effective SDC
+refers to ``u_blind/u_engine_0/u_branch/step_sums[136]`` at TT (and
+``u_ring/u_write/assembly[71]`` at FF), and the session's SDC to
+``u_ring/u_write/write_data[67]`` at TT. The 2 to 3 ps follow from the different
+clock arrival of the reference. The shift figures were not traced path by path.
 
 Not run or not checked
 ----------------------
 
-- The four setup differences of the hand-off timing above 2 ps were not traced.
+- The two shift setup differences of the hand-off timing above 2 ps were not
+  traced path by path.
 
 - The run's first sign-off was stopped after its slack check, so the make that
   built the flow is not the make that signed off; the second make rebuilt no
