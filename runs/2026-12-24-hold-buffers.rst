@@ -53,6 +53,10 @@ database without hold buffers (both run, the second on the synthesis database).
      - 215 (2 or 3)
      - 630
 
+On the final database of the release 1.0.1 run (``runs/2026-12-24-release-1.0.1.rst``)
+the script reads the same 11,098 buffers and the same SI rows; only the D rows
+differ by a few pins, where the buffer ECO's delay buffers stand.
+
 Five more SI pins, fed from the scan port buffers, have one buffer each. The
 other 2,736 buffers stand where a net branches, ahead of several loads. So
 7,636 of the 11,098 hold buffers (69%) sit on scan links between two flops on
