@@ -181,6 +181,18 @@ refers to ``u_blind/u_engine_0/u_branch/step_sums[136]`` at TT (and
 ``u_ring/u_write/write_data[67]`` at TT. The 2 to 3 ps follow from the different
 clock arrival of the reference. The shift figures were not traced path by path.
 
+Release run on the tag
+----------------------
+
+After the tag was made, ``make signoff SIGNOFF_ARGS="--release -j 10"`` ran from a
+clean checkout of ``release-1.0.1`` at a new path (``/work/r101rel``), on the same
+build folder. Every flow stage was up to date (``make flow-dry-run``: ten stages
+"up to date, would not run"), and sign-off compared its figures with the record
+of the run above::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lundy_btr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 
@@ -190,4 +202,3 @@ Not run or not checked
 - The run's first sign-off was stopped after its slack check, so the make that
   built the flow is not the make that signed off; the second make rebuilt no
   stage.
-- No ``--release`` run has been made on the tag.
