@@ -212,3 +212,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 15,528
+   * - Release run of release 1.0.1 (``runs/2026-12-24-release-1.0.1.rst``)
+     - tag ``release-1.0.1`` (0c5bed5), clean checkout at a new path, same build folder
+     - no stage again, whole ``make signoff`` with the release bars, verdict SIGNOFF PASS, record 19 of 19 figures equal
+     - +2.38 (SS, extracted)
+     - 0.0
+     - +5.42 func (FF), +5.42 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 15,528
