@@ -162,6 +162,13 @@ sign-off run. Its checks read::
    func ss: setup 2.3792 (flow 2.3792) hold 13.5726 (flow 13.5726) ps; unconstrained 1 (flow 1); objects not found 0
    PASS  lvs          7 of 7 items passed, 277 s
 
+The Liberty models and the port tables were rebuilt from this database, and the
+integration notes now carry its tables (``make handoff-doc``). Against release
+1.0's tables, 130 figures moved, the largest by 1.2 ps, and the latency of
+``core_clk_out`` by 0.1 ps (257.3 to 292.0 ps at SS, from 257.4 to 292.1). The
+earlier run's one-round ECO had moved the ingress input figures by up to 78.8 ps;
+the two rounds bring them back to within those 1.2 ps.
+
 ``make handoff-timing-compare`` ran after the sign-off make. Every hold figure of
 the hand-off views is within 0.11 ps of sign-off's. Four setup figures, none of
 them at SS, differ by more than 2 ps::
