@@ -200,6 +200,11 @@ of the run above::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lundy_btr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+In the same make, ``check_targets``, ``scan_shift``, ``capture_sta``,
+``reset_xcheck`` and ``check_pll_access`` passed, and ``clock_skew`` read the same
+54.1 and 60.3 ps and failed on the plan's budget, so the make ended with an
+error, as the run above did.
+
 Not run or not checked
 ----------------------
 

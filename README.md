@@ -147,7 +147,8 @@ Release 1.0.1 is the git tag `release-1.0.1`, signed off by the run recorded in
 `runs/2026-12-24-release-1.0.1.rst`, and `make handoff` passed on its database
 with the SPEF, SDC and GDS checks below. The release run, `make signoff
 SIGNOFF_ARGS="--release -j 10"` from a clean checkout of the tag on the same build
-folder, gave SIGNOFF PASS with all 19 recorded figures equal. Against release 1.0 it changes the flow,
+folder, gave SIGNOFF PASS with all 19 recorded figures equal, and the project's scripts
+gave the same results. Against release 1.0 it changes the flow,
 the hand-off and the scripts, not the RTL or the testbench:
 
 - The flow stages' stamps no longer depend on the checkout's path, each stage
