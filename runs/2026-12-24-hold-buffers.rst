@@ -148,6 +148,9 @@ release 1.0.1 run at the same stage, which ended at +2.38 ps after routing and t
 ECOs), a wire length of 995,192 um against 1,029,788 um, and 41,524 um2 of design
 area against 41,999 um2 (macros included).
 
-Not done here: the trial stopped at global route, so the hold buffers that the
-ECO stages add, the setup after routing, the area and
+The trial's detailed routing ran afterwards from that global route at 12 threads
+and ended with 0 violations in 1 h 0 min (34.4 GB peak); its timing was not read.
+
+Not done here: the trial stopped after detailed routing, so the hold buffers that
+the ECO stages add, the setup after routing, the area and
 the sign-off figures are not measured with the change. It has had no whole run.
