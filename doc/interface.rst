@@ -343,7 +343,8 @@ Without contention ``rd_req_ready`` stays high and a request can be accepted at
 every edge. The response to a request accepted at edge k then drives
 ``rd_rsp_valid`` high at edge k + N with N at most 7 (6 planned), whichever bank
 holds the word. Contention means an ingress beat of the same carrier within 16
-edges before the request or while it is in flight. Under contention a response
+edges before the request or while it is in flight. A request that waits in the
+response order behind a contended one counts as contended. Under contention a response
 can come later and ``rd_req_ready`` can fall, but the order and the one-response
 rule hold.
 
@@ -415,7 +416,9 @@ Blind decoder
 Decoding of a subframe half (symbol 0 or 7) closes when every enabled carrier has
 given its detector result for that symbol, or at the next frame strobe if that
 comes first. The decoder then waits for the jobs of the carriers with a job in
-that half and decodes the carriers whose job succeeded. Each carrier has six
+that half and decodes the carriers whose job succeeded. Its results come within
+2,000 x 64 / ``ACS_UNITS`` edges after the latest of its close, the end of its
+last job, and the last result of the half before it. Each carrier has six
 candidates, tried in this order: AL4 at CCE 0, 4, 8 and 12, then AL8 at CCE 0 and
 8. A candidate that reaches past the carrier's CCE count is skipped.
 
@@ -426,7 +429,8 @@ using the scrambling bits from bit 72n of the bit block), undoes the rate matchi
 tail-biting code of section 5.1.3.1 with K = 31, and checks the CRC of section
 5.1.1 with its parity bits scrambled by RNTI (section 5.3.3.2). The result of a
 carrier is the first candidate in the order above whose CRC passes, or not found.
-Each carrier with a job gets exactly one result per half.
+Every candidate that exists is dispatched, also after a pass. Each carrier with a
+job gets exactly one result per half.
 
 Tracker and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +478,7 @@ strobe, so it is handled as if the strobe had not yet come.
      - reserved or nothing
      - Misses + 1. When misses reach MAX_MISSES (not 0), ABORT(c, s) and idle.
 
-A result for a carrier that is not active is ignored.
+A result for a carrier that is not active is ignored. A START clears the misses.
 
 An ending carrier with end subframe e goes back to idle at the frame strobe with
 ``frame_sf_num`` = (e + 1) mod 10, which marks the start on air of the subframe
@@ -484,7 +488,9 @@ new start there. For example, a burst ended by (X, -) in subframe 4 frees its
 carrier at the strobe of subframe 5, and one ended by (-, Y) found in subframe 4
 (end subframe 5) frees it at the strobe of subframe 6. A strobe with any other
 number leaves the carrier ending. The symbol-0 rule in the first table still
-applies to an ending carrier whose strobe was missed.
+applies to an ending carrier whose strobe was missed. Disabling a carrier does not
+change its tracker state, and a disabled carrier that is ending still goes idle at
+its freeing strobe.
 
 With the same-cycle order above, a symbol-7 result of the end subframe that comes
 with the freeing strobe starts nothing, and the carrier is idle after that cycle.
@@ -620,8 +626,9 @@ The unmapped words are 0x01C, 0x030 to 0x03C, and 0x0A0 to 0xFFC.
      - Write 1 to request a status snapshot. Reads 1 until it completes. Writing 0
        has no effect.
    * - STATUS.PLL_LOCK
-     - PLL lock, synchronized to hclk. Reads 0 in the first two hclk cycles after
-       ``ahb_hresetn`` rises.
+     - PLL lock, synchronized to hclk. A read whose address phase is at the first
+       or second hclk edge with ``ahb_hresetn`` high returns 0, and from the third
+       the lock state.
    * - STATUS.CORE_RUNNING
      - Core out of reset, synchronized to hclk
    * - STATUS.CONFIG_VALID
@@ -790,9 +797,8 @@ phase is presented at the first hclk edge with ``ahb_hresetn`` high, with zero
 wait states.
 
 STATUS.PLL_LOCK comes through a two-stage synchronizer that the hclk reset
-clears. It reads 0 in the first two hclk cycles after ``ahb_hresetn`` rises and
-the lock state of the PLL from the third. The first transfer still completes with zero wait states and
-OKAY. CORE_RUNNING, CONFIG_VALID and HANDSHAKE_OPEN follow the core side through
+clears, so the first two reads after the release return 0 in that field, as its
+field text gives. They still complete with zero wait states and OKAY. CORE_RUNNING, CONFIG_VALID and HANDSHAKE_OPEN follow the core side through
 an hclk reset alone, so they are valid from the first cycle.
 
 After the core leaves reset, ``rd_req_ready`` rises at the first edge with the

@@ -211,6 +211,55 @@ A buffer belongs to the demapper until its words are written and then to the
 decoder until that carrier's six candidates have finished, so the demapper waits
 for a buffer that is still being decoded.
 
+``btr_blind`` meets the demapper and the tracker at the ports below. They are
+given here because ``ACS_UNITS`` is a constant of the package, so a value other
+than the package's can be built and verified only at this unit. Every input is
+registered once on entry, and ``sb_free``, ``res_valid`` and ``round_done`` come
+from registers.
+
+.. list-table:: Ports of btr_blind
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``sb_wr_valid``, ``sb_wr_carrier``, ``sb_wr_addr``, ``sb_wr_data``
+     - in
+     - One soft-buffer word a cycle, words 0 to 9 x min(N_CCE, 16) - 1 of the
+       carrier. A word is written only while that carrier's ``sb_free`` is high.
+   * - ``dm_done_valid``, ``dm_done_carrier``, ``dm_done_subframe``,
+       ``dm_done_half``, ``dm_done_ok``, ``dm_done_cces``
+     - in
+     - One-cycle pulse after the carrier's last word, with the job's tag, whether
+       the job succeeded and its CCE count. It is taken only while ``sb_free`` of
+       the carrier is high, and ``sb_free`` falls at the second edge after it, ok
+       or not.
+   * - ``close_valid``, ``close_subframe``, ``close_half``, ``close_mask``
+     - in
+     - One-cycle pulse that closes a half, with the mask of the carriers that have
+       a job in it. It may come before or after their done. Two closes can wait,
+       and a third that finds both places taken is dropped.
+   * - ``sb_free[3:0]``
+     - out
+     - High while the demapper may write the carrier's buffer. It stays low from
+       the done until that carrier's result, and rises at the edge at which
+       ``res_valid`` rises for it. A carrier in the waiting close's mask whose
+       done carries another tag has its buffer released with no result.
+   * - ``res_valid``, ``res_carrier``, ``res_subframe``, ``res_half``,
+       ``res_found``, ``res_payload``
+     - out
+     - One-cycle pulse per result, exactly one for each carrier in the mask of a
+       dispatched close. A carrier whose job failed, or that has fewer than four
+       CCEs, gets not found at once. Results come at most one a cycle.
+   * - ``round_done``, ``round_cycles``, ``round_candidates``
+     - out
+     - One-cycle pulse at the last result of a close, with the edges from its
+       dispatch to that result, both counted, and the candidates dispatched.
+
+A close is dispatched once every carrier in its mask has given its done with the
+same tag and the previous close's results are all out.
+
 Each engine has one 128x64 two-port survivor SRAM. A word holds one trellis step,
 the 64 decisions of the 64 states. The 128 words form four regions of 32 steps,
 of which a pass over the 31 steps uses 31. Passes write the regions in turn, and

@@ -73,10 +73,10 @@ are in `runs/signoff.csv`. Bench figures come from the same run's bench check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +6.60 ps | release-1.1 |
-| hold, func, SS, TT and FF | slack >= 0 | +17.0, +13.1 and +6.56 ps | release-1.1 |
-| hold, shift mode, SS, TT and FF | slack >= 0 | +6.12, +9.85 and +5.18 ps | release-1.1 |
-| hold, capture configuration, SS and FF | slack >= 0 | +6.1 and +5.2 ps, no unconstrained endpoint (`scripts/capture_sta`) | release-1.1 |
+| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +6.60 ps (estimate) | release-1.1 |
+| hold, func, SS, TT and FF | slack >= 0 | +17.0, +13.1 and +6.56 ps (estimate) | release-1.1 |
+| hold, shift mode, SS, TT and FF | slack >= 0 | +6.12, +9.85 and +5.18 ps (estimate) | release-1.1 |
+| hold, capture configuration, SS and FF | slack >= 0 | +6.1 and +5.2 ps (estimate), no unconstrained endpoint (`scripts/capture_sta`) | release-1.1 |
 | hclk, setup at SS | 400 MHz, slack >= 0 | met | release-1.1 |
 | port registers against the mean | 5% of the period | 20.7 ps of 50.9 ps at SS for core, 3.0 ps for hclk | release-1.1 |
 | clock-pin slew at TT | 60 ps | 37.0 ps | release-1.1 |
@@ -86,13 +86,18 @@ are in `runs/signoff.csv`. Bench figures come from the same run's bench check.
 | SLVT share | at most 32% of cells | 25.7% of 110,886 cells (`scripts/check_targets`) | release-1.1 |
 | outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | release-1.1 |
 | starting utilization | 53% | 52.9% over the L core | release-1.1 |
-| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.15%, VSS 1.46%, VDDA 0.39% | release-1.1 |
+| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.15%, VSS 1.46%, VDDA 0.39% (estimate) | release-1.1 |
 | PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`, `scripts/check_pll_access`) | release-1.1 |
 | routing, DRC, LVS | no violation | none | release-1.1 |
 | read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | release-1.1 (bench) |
 | 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | release-1.1 (bench) |
-| power on the workload at SS | estimate | 68.7 mW | release-1.1 |
+| power on the workload at SS | none | 68.7 mW (estimate) | release-1.1 |
 | size | about 50,000 cells (estimate) | 113,723 cells after synthesis at 16 ACS units | release-1.1 |
+
+A figure marked as an estimate rests on the SRAMs' typical-only Liberty views
+(every setup and hold figure includes paths through an SRAM) or on the SRAM
+abstracts and the macro powers of the specification (IR drop and power), as
+`doc/integration.rst` (*What rests on estimates*) explains.
 
 The size is twice the estimate. Every unit came out above its planned count, and
 `ACS_UNITS`, the one size parameter, is at its smallest accepted value (16); see
