@@ -1,11 +1,11 @@
 // Control demapper: PCFICH, channel estimate, combining and REG deinterleaving into soft bits
 //
 // Each carrier holds at most one job, which runs in two phases on one shared datapath: the
-// PCFICH phase once the first control symbol is readable, then the PDCCH phase once symbol
-// l0 + L - 1 is readable and the soft buffer is free. Phases are granted in the order in which
-// jobs became ready, so a job whose symbols are late never holds up another carrier, and a
-// job still open at the frame strobe of the next subframe is dropped. The datapath runs on a
-// gated clock that is open only while a phase is running.
+// PCFICH phase once symbol l0 is readable, then the PDCCH phase once every symbol from l0 to
+// l0 + L - 1 is readable, in whatever order they came, and the soft buffer is free. Phases are
+// granted in the order in which jobs became ready, so a job whose symbols are late never holds
+// up another carrier, and a job still open at the frame strobe of the next subframe is dropped.
+// The datapath runs on a gated clock that is open only while a phase is running.
 module btr_demap
   import lundy_pkg::*;
 (
@@ -84,20 +84,36 @@ module btr_demap
     end
   end
 
-  // Latest readable symbol of each carrier
-  logic [CARRIERS-1:0]      seen_valid;
+  // Control symbols readable in the latest subframe of each carrier (bits 0 to 2 for symbols
+  // 0 to 2, bits 3 to 5 for symbols 7 to 9)
   logic [CARRIERS-1:0][3:0] seen_subframe;
-  logic [CARRIERS-1:0][3:0] seen_symbol;
+  logic [CARRIERS-1:0][5:0] seen_symbols;
+  logic [5:0]               done_symbol;
+
+  always_comb begin
+    done_symbol = '0;
+    case (slot_done_symbol)
+      4'd0: done_symbol[0] = 1'b1;
+      4'd1: done_symbol[1] = 1'b1;
+      4'd2: done_symbol[2] = 1'b1;
+      4'd7: done_symbol[3] = 1'b1;
+      4'd8: done_symbol[4] = 1'b1;
+      4'd9: done_symbol[5] = 1'b1;
+      default: ;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_valid <= '0;
       seen_subframe <= '0;
-      seen_symbol <= '0;
+      seen_symbols <= '0;
     end else if (slot_done_valid) begin
-      seen_valid[slot_done_carrier] <= 1'b1;
       seen_subframe[slot_done_carrier] <= slot_done_subframe;
-      seen_symbol[slot_done_carrier] <= slot_done_symbol;
+      if (slot_done_subframe == seen_subframe[slot_done_carrier]) begin
+        seen_symbols[slot_done_carrier] <= seen_symbols[slot_done_carrier] | done_symbol;
+      end else begin
+        seen_symbols[slot_done_carrier] <= done_symbol;
+      end
     end
   end
 
@@ -108,13 +124,21 @@ module btr_demap
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
-      logic [3:0] first;
-      logic [3:0] needed;
+      logic [2:0] region;
+      logic [2:0] needed;
       logic [3:0] next_subframe;
       logic       readable;
-      first = job_half[c] ? 4'd7 : 4'd0;
-      needed = (job_state[c] == JOB_WAIT_PDCCH) ? first + {2'd0, job_length[c]} - 4'd1 : first;
-      readable = seen_valid[c] && (seen_subframe[c] == job_sf[c]) && (seen_symbol[c] >= needed);
+      region = job_half[c] ? seen_symbols[c][5:3] : seen_symbols[c][2:0];
+      if (job_state[c] != JOB_WAIT_PDCCH) begin
+        needed = 3'b001;
+      end else begin
+        case (job_length[c])
+          2'd2: needed = 3'b011;
+          2'd3: needed = 3'b111;
+          default: needed = 3'b001;
+        endcase
+      end
+      readable = (seen_subframe[c] == job_sf[c]) && ((region & needed) == needed);
       ready_now[c] = readable && ((job_state[c] == JOB_WAIT_PCFICH)
                                || ((job_state[c] == JOB_WAIT_PDCCH) && sb_free[c]));
       next_subframe = (job_sf[c] == 4'd9) ? 4'd0 : job_sf[c] + 4'd1;

@@ -115,6 +115,7 @@ module btr_demap_tb;
   longint done_time [4];
   int   errors;
   int   stall_mode;
+  int   swap_order;
   int   verbose;
 
   // Results
@@ -409,21 +410,43 @@ module btr_demap_tb;
         end
       end
 
-      // Slot events, one per cycle
+      // Slot events, one per cycle. With +swap=1 the control symbols come as l0, l0 + 2, l0 + 1,
+      // and a job given only symbol l0 also gets l0 + 2, so that l0 + 1 never comes.
       begin
         int sent;
         sent = 0;
         for (int c = 0; c < 4; c++) begin
           int t;
+          int events;
+          int offset;
           t = slots_sent[c];
-          if (sent == 0 && has_job[c] != 0 && t < job_arrive[c] && now >= slot_time[c][t]) begin
+          events = job_arrive[c];
+          offset = t;
+          if (swap_order != 0) begin
+            if (job_arrive[c] == 1) begin
+              events = 2;
+            end
+            if (t == 1) begin
+              offset = 2;
+            end else if (t == 2) begin
+              offset = 1;
+            end
+          end
+          if (sent == 0 && has_job[c] != 0 && t < events && now >= slot_time[c][t]) begin
+            int complete;
             slot_done_valid = 1'b1;
             slot_done_carrier = 2'(c);
             slot_done_subframe = 4'(subframe);
-            slot_done_symbol = 4'(job_l0[c] + t);
-            readable[c][t] = 1;
+            slot_done_symbol = 4'(job_l0[c] + offset);
+            readable[c][offset] = 1;
             slots_sent[c] = t + 1;
-            if (t == job_length[c] - 1) begin
+            complete = 1;
+            for (int u = 0; u < job_length[c]; u++) begin
+              if (readable[c][u] == 0) begin
+                complete = 0;
+              end
+            end
+            if (complete != 0 && offset < job_length[c]) begin
               ready_time[c] = now;
             end
             sent = 1;
@@ -518,6 +541,9 @@ module btr_demap_tb;
     end
     if (!$value$plusargs("stall=%d", stall_mode)) begin
       stall_mode = 1;
+    end
+    if (!$value$plusargs("swap=%d", swap_order)) begin
+      swap_order = 0;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
