@@ -36,21 +36,23 @@ A carrier-symbol arrives as a burst of 300 beats, each carrying four REs of both
 antennas. Ingress compresses every beat to 8-bit block-floating I/Q and the ring
 writes it into that carrier's four banks. The detector taps the uncompressed
 stream of symbols 0 and 7, correlates adjacent cell-specific reference signals,
-and flags a start when the metric steps above the carrier's noise floor. For
-every subframe of a burst in progress, and for a detected start, the tracker hands
-the demapper a job. The demapper decodes the PCFICH to get the control length L,
+and flags a power step when the metric rises above the carrier's noise floor. The
+tracker makes the step a start if it finds the carrier idle when it takes the
+result, and an idle carrier's result without a step moves the floor. For every
+subframe of a burst in progress, and for a start, the tracker hands the demapper
+a job. The demapper decodes the PCFICH to get the control length L,
 reads the control region back from the ring, and writes the soft bits of CCE 0 to
 15 into the carrier's soft buffer. Once every carrier due in that subframe has its
 buffer complete, the two Viterbi engines test six candidates per carrier. The
 tracker turns each decoded 1C into an end or abort descriptor.
 
 As an example, take a burst on carrier 1 that starts at symbol 0 of subframe 2.
-At the end of that symbol the detector flags the start and the tracker issues a
-START descriptor. The demapper finds L = 2, reads symbols 0 and 1, and the decoder
-finds a 1C whose subframe-configuration field is 0111 (full subframe, burst goes
-on). In subframe 3 the same happens. In subframe 4 the 1C carries 1011, which
-means that the burst ends after nine symbols of subframe 4, and the tracker issues
-END for subframe 4, symbol count 9.
+At the end of that symbol the detector flags a power step, and the tracker, which
+holds the carrier idle, issues a START descriptor. The demapper finds L = 2, reads
+symbols 0 and 1, and the decoder finds a 1C whose subframe-configuration field
+is 0111 (full subframe, burst goes on). In subframe 3 the same happens. In
+subframe 4 the 1C carries 1011, which means that the burst ends after nine
+symbols of subframe 4, and the tracker issues END for subframe 4, symbol count 9.
 
 .. list-table:: Units
    :header-rows: 1

@@ -3,7 +3,7 @@
 // sign and 7-bit magnitude and multiplied with the carrier's previous CRS, both antennas summed.
 // The CRS sequence is removed after the product by a quarter turn, so the carrier's Gold generator,
 // started by jump-ahead, runs beside the multipliers. Each carrier accumulates the complex sum, and
-// at the end of a good burst |Re| + |Im| goes to a shared sequencer for the start decision.
+// at the end of a good burst |Re| + |Im| goes to a shared sequencer for the power step test.
 module btr_detect
   import lundy_pkg::*;
 (
@@ -21,12 +21,12 @@ module btr_detect
   input  logic         ing_last,
   input  logic         ing_good,
   input  logic [191:0] ing_raw,
-  input  logic [3:0]   trk_busy,
+  input  logic         trk_floor,
   output logic         det_valid,
   output logic [1:0]   det_carrier,
   output logic [3:0]   det_subframe,
   output logic [3:0]   det_symbol,
-  output logic         det_start,
+  output logic         det_step,
   output logic [63:0]  noise_floor
 );
 
@@ -402,6 +402,7 @@ module btr_detect
 
   // Result pending per carrier
   logic [3:0] pending;
+  logic       running;
   logic       done;
   logic [1:0] done_carrier;
 
@@ -426,7 +427,7 @@ module btr_detect
   logic [3:0]   initialised;
   logic [3:0]   settled;
   logic         result_valid;
-  logic         result_start;
+  logic         result_step;
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -445,18 +446,19 @@ module btr_detect
     .initialised (initialised),
     .settled     (settled),
     .enables     (enables),
-    .trk_busy    (trk_busy),
+    .floor_update(trk_floor),
     .threshold   (cfg.threshold),
     .noise_shift (cfg.noise_shift),
+    .running     (running),
     .done        (done),
     .done_carrier(done_carrier),
     .result_valid(result_valid),
-    .result_start(result_start),
+    .result_step (result_step),
     .floors      (floors)
   );
 
   // Gate opens for a tapped beat and stays open until every result is out
-  assign datapath_enable = tap || stage_valid != '0 || pending != 4'd0 || done;
+  assign datapath_enable = tap || stage_valid != '0 || pending != 4'd0 || running;
 
   // Ungated state: results since reset or enable (up to four), and the result register
   always_ff @(posedge clk) begin
@@ -482,7 +484,7 @@ module btr_detect
       det_carrier <= done_carrier;
       det_subframe <= result_subframe[done_carrier];
       det_symbol <= result_slot[done_carrier] ? 4'd7 : 4'd0;
-      det_start <= result_start;
+      det_step <= result_step;
     end
   end
 

@@ -1,8 +1,9 @@
-// Start decision and noise floor update, one carrier at a time
-// The floor F is kept in eighths of the metric M. A pending result is a start when
-// F * THRESHOLD - 32 M is negative, and the floor then moves by (8 M - F) >>> NOISE_SHIFT. The wide
+// Power step test and noise floor update, one carrier at a time
+// The floor F is kept in eighths of the metric M. A pending result is a power step when
+// F * THRESHOLD - 32 M is negative, and the floor candidate is F + ((8 M - F) >>> NOISE_SHIFT). The wide
 // arithmetic runs digit-serially through one 13-bit adder on two rotating 39-bit registers, and
-// the shift is done one bit per cycle, so a result takes 34 to 41 cycles.
+// the shift is done one bit per cycle, so a result takes 37 to 44 cycles. Past the warm-up the
+// tracker decides whether the candidate is written, from its state when it takes the result.
 module btr_detect_result (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,13 +12,14 @@ module btr_detect_result (
   input  logic [3:0]   initialised,
   input  logic [3:0]   settled,
   input  logic [3:0]   enables,
-  input  logic [3:0]   trk_busy,
+  input  logic         floor_update,
   input  logic [7:0]   threshold,
   input  logic [2:0]   noise_shift,
+  output logic         running,
   output logic         done,
   output logic [1:0]   done_carrier,
   output logic         result_valid,
-  output logic         result_start,
+  output logic         result_step,
   output logic [111:0] floors
 );
 
@@ -31,7 +33,8 @@ module btr_detect_result (
     PHASE_DIFFERENCE,
     PHASE_SHIFT,
     PHASE_ADD,
-    PHASE_WRITE
+    PHASE_REPORT,
+    PHASE_AWAIT
   } phase_t;
 
   phase_t           phase;
@@ -43,10 +46,9 @@ module btr_detect_result (
   logic [1:0]       carrier;
   logic [7:0]       factor;
   logic [2:0]       shift;
-  logic             busy;
   logic             first;
   logic             warm;
-  logic             start;
+  logic             power_step;
   logic [27:0]      floor [4];
 
   // Next carrier, and the metric and floor of the carrier in hand
@@ -145,7 +147,17 @@ module btr_detect_result (
         PHASE_ADD: begin
           digit <= last_digit ? 2'd0 : digit + 2'd1;
           if (last_digit) begin
-            phase <= PHASE_WRITE;
+            phase <= PHASE_REPORT;
+          end
+        end
+        PHASE_REPORT: begin
+          phase <= PHASE_AWAIT;
+          step <= 3'd0;
+        end
+        PHASE_AWAIT: begin
+          step <= step + 3'd1;
+          if (step == 3'd2) begin
+            phase <= PHASE_IDLE;
           end
         end
         default: begin
@@ -164,7 +176,6 @@ module btr_detect_result (
         operand <= {11'd0, floor[next_carrier]};
         factor <= threshold;
         shift <= noise_shift;
-        busy <= trk_busy[next_carrier];
         first <= !initialised[next_carrier];
         warm <= !settled[next_carrier];
       end
@@ -174,7 +185,7 @@ module btr_detect_result (
         operand <= last_digit ? {operand_rotated[WIDTH-2:0], 1'b0} : operand_rotated;
       end
       PHASE_DECIDE: begin
-        start <= !warm && !busy && value[WIDTH-1];
+        power_step <= !warm && value[WIDTH-1];
         value <= {11'd0, metric, 3'd0};
         operand <= {11'd0, floor[carrier]};
       end
@@ -193,16 +204,23 @@ module btr_detect_result (
     endcase
   end
 
-  // Floors: the first result sets, the warm-up results always update, later ones only when idle and no start
+  // Floors: the first result sets, the warm-up results always update, later ones as the tracker decides.
+  // The tracker's decision arrives in the third cycle after the report, through the result register,
+  // the tracker's input register and its decision register, so the candidate is held in value until
+  // then and the next result cannot read a stale floor.
+  logic commit;
+
+  assign commit = phase == PHASE_AWAIT && step == 3'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         floor[c] <= 28'd0;
       end
-    end else if (phase == PHASE_WRITE && enables[carrier]) begin
+    end else if (commit && enables[carrier]) begin
       if (first) begin
         floor[carrier] <= {metric, 3'd0};
-      end else if (warm || (!busy && !start)) begin
+      end else if (warm || floor_update) begin
         floor[carrier] <= value[27:0];
       end
     end
@@ -214,9 +232,10 @@ module btr_detect_result (
     end
   end
 
-  assign done = phase == PHASE_WRITE;
+  assign running = phase != PHASE_IDLE;
+  assign done = phase == PHASE_REPORT;
   assign done_carrier = carrier;
   assign result_valid = done && enables[carrier];
-  assign result_start = start;
+  assign result_step = power_step;
 
 endmodule

@@ -2,7 +2,9 @@
 // Inputs are registered, then the carrier state machines give jobs, descriptors and events, the
 // result's descriptor ahead of the detection's. Descriptors enter an eight-deep queue behind the
 // port registers, and one that finds eight already held is dropped. Close requests to the blind
-// decoder come from two windows per subframe, fed by the same detections one stage later.
+// decoder come from two windows per subframe, fed by the same detections one stage later. The
+// detector learns in the next cycle whether a detection found its carrier idle without a start, and
+// only then writes that carrier's floor.
 module btr_tracker
   import lundy_pkg::*;
 (
@@ -15,13 +17,13 @@ module btr_tracker
   input  logic [1:0]          det_carrier,
   input  logic [3:0]          det_subframe,
   input  logic [3:0]          det_symbol,
-  input  logic                det_start,
+  input  logic                det_step,
 
   // Frame strobe
   input  logic                sf_start,
   input  logic [3:0]          sf_num,
 
-  output logic [CARRIERS-1:0] trk_busy,
+  output logic                trk_floor,
 
   // Demapper jobs
   output logic                job_valid,
@@ -61,7 +63,7 @@ module btr_tracker
   logic [1:0]  detect_carrier;
   logic [3:0]  detect_subframe;
   logic [3:0]  detect_symbol;
-  logic        detect_start;
+  logic        detect_step;
   logic        result_valid;
   logic [1:0]  result_carrier;
   logic [3:0]  result_subframe;
@@ -85,6 +87,7 @@ module btr_tracker
   logic [CARRIERS-1:0] job;
   logic [CARRIERS-1:0] result_end;
   logic [CARRIERS-1:0] result_abort;
+  logic [CARRIERS-1:0] floor_update;
 
   logic        create;
   logic [1:0]  create_carrier;
@@ -130,7 +133,7 @@ module btr_tracker
       detect_carrier <= det_carrier;
       detect_subframe <= det_subframe;
       detect_symbol <= det_symbol;
-      detect_start <= det_start;
+      detect_step <= det_step;
     end
     if (res_valid) begin
       result_carrier <= res_carrier;
@@ -186,7 +189,7 @@ module btr_tracker
       .detect_valid         (detect_valid && detect_carrier == 2'(carrier)),
       .detect_subframe      (detect_subframe),
       .detect_symbol        (detect_symbol),
-      .detect_start         (detect_start),
+      .detect_step          (detect_step),
       .result_valid         (result_valid && result_carrier == 2'(carrier)),
       .result_next_subframe (result_next_subframe),
       .result_this_subframe (result_this_subframe),
@@ -194,8 +197,8 @@ module btr_tracker
       .result_end_subframe  (end_subframe),
       .strobe               (strobe_in_frame),
       .strobe_end_subframe  (strobe_end_subframe),
-      .busy                 (trk_busy[carrier]),
       .start                (start[carrier]),
+      .floor_update         (floor_update[carrier]),
       .job                  (job[carrier]),
       .result_end           (result_end[carrier]),
       .result_abort         (result_abort[carrier])
@@ -212,6 +215,7 @@ module btr_tracker
       ev_end <= '0;
       ev_abort <= '0;
       ev_decode <= 1'b0;
+      trk_floor <= 1'b0;
     end else begin
       result_push <= |result_end || |result_abort;
       detect_push <= |start;
@@ -220,6 +224,7 @@ module btr_tracker
       ev_end <= result_end;
       ev_abort <= result_abort;
       ev_decode <= result_valid && result_found;
+      trk_floor <= |floor_update;
     end
   end
 

@@ -3,6 +3,9 @@
 // strobe last. A result always concerns an earlier subframe than a detection that arrives with
 // it, and a detection that arrives with a strobe belongs to a burst that was on air before it.
 // An ENDING carrier goes back to IDLE at the strobe of the subframe after its end subframe.
+// A detection with a power step is a start only if the carrier is idle once the decoder result
+// and the symbol-0 return to idle are applied. An idle carrier without a start has the detector
+// write its floor candidate.
 module btr_tracker_carrier (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +15,7 @@ module btr_tracker_carrier (
   input  logic        detect_valid,
   input  logic [3:0]  detect_subframe,
   input  logic [3:0]  detect_symbol,
-  input  logic        detect_start,
+  input  logic        detect_step,
 
   // Blind decoder result, decoded
   input  logic        result_valid,
@@ -25,8 +28,8 @@ module btr_tracker_carrier (
   input  logic        strobe,
   input  logic [3:0]  strobe_end_subframe,
 
-  output logic        busy,
   output logic        start,
+  output logic        floor_update,
   output logic        job,
   output logic        result_end,
   output logic        result_abort
@@ -81,20 +84,25 @@ module btr_tracker_carrier (
     next_misses = result_misses;
     start = 1'b0;
     job = 1'b0;
+    floor_update = 1'b0;
     if (detect_valid && detect_symbol == 4'd0) begin
       if (result_state == ENDING && detect_subframe != kept_end_subframe) begin
         detect_state = IDLE;
       end
-      if (detect_state == IDLE && detect_start) begin
+      if (detect_state == IDLE && detect_step) begin
         start = 1'b1;
         job = 1'b1;
+      end else if (detect_state == IDLE) begin
+        floor_update = 1'b1;
       end else if (detect_state == ACTIVE) begin
         job = 1'b1;
       end
     end else if (detect_valid && detect_symbol == 4'd7) begin
-      if (result_state == IDLE && detect_start) begin
+      if (result_state == IDLE && detect_step) begin
         start = 1'b1;
         job = 1'b1;
+      end else if (result_state == IDLE) begin
+        floor_update = 1'b1;
       end
     end
     if (start) begin
@@ -123,7 +131,5 @@ module btr_tracker_carrier (
       misses <= next_misses;
     end
   end
-
-  assign busy = state != IDLE;
 
 endmodule

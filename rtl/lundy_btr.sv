@@ -308,8 +308,8 @@ module lundy_btr
   logic [1:0] det_carrier;
   logic [3:0] det_subframe;
   logic [3:0] det_symbol;
-  logic       det_start;
-  logic [3:0] trk_busy;
+  logic       det_step;
+  logic       trk_floor;
 
   btr_detect u_detect (
     .clk          (core_clk),
@@ -326,12 +326,12 @@ module lundy_btr
     .ing_last     (ing_last),
     .ing_good     (ing_good),
     .ing_raw      (ing_raw),
-    .trk_busy     (trk_busy),
+    .trk_floor    (trk_floor),
     .det_valid    (det_valid),
     .det_carrier  (det_carrier),
     .det_subframe (det_subframe),
     .det_symbol   (det_symbol),
-    .det_start    (det_start),
+    .det_step     (det_step),
     .noise_floor  (noise_floor)
   );
 
@@ -360,10 +360,10 @@ module lundy_btr
     .det_carrier    (det_carrier),
     .det_subframe   (det_subframe),
     .det_symbol     (det_symbol),
-    .det_start      (det_start),
+    .det_step       (det_step),
     .sf_start       (sf_start),
     .sf_num         (sf_num),
-    .trk_busy       (trk_busy),
+    .trk_floor      (trk_floor),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_carrier    (job_carrier),

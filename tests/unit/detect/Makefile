@@ -2,7 +2,7 @@
 
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/detect
-CASES := noise noise_mixed step warmup cells busy extremes_high extremes_low
+CASES := noise noise_mixed step warmup cells busy idle_first extremes_high extremes_low
 SEEDS := 1 2
 
 SOURCES := $(addprefix $(ROOT)/, \

@@ -21,20 +21,30 @@ module detect_tb;
   logic ing_last = 1'b0;
   logic ing_good = 1'b0;
   logic [191:0] ing_raw = '0;
-  logic [3:0] trk_busy = '0;
+  logic [3:0] tracker_busy = '0;
+  logic taken_idle = 1'b0;
+  logic trk_floor = 1'b0;
   logic det_valid;
   logic [1:0] det_carrier;
   logic [3:0] det_subframe;
   logic [3:0] det_symbol;
-  logic det_start;
+  logic det_step;
   logic [63:0] noise_floor;
 
   btr_detect dut (.*);
 
   always #0.5 clk = ~clk;
 
+  // Tracker's floor decision through its input and decision registers: an idle carrier without a start
+  always @(posedge clk) begin
+    taken_idle <= det_valid === 1'b1 && !tracker_busy[det_carrier] && !det_step;
+    trk_floor <= taken_idle;
+  end
+
   logic [223:0] items [MAX_ITEMS];
   logic [68:0] results [MAX_RESULTS];
+  int floor_due [4];
+  logic [27:0] floor_want [4];
   logic [31:0] header [16];
   string case_dir;
   int item_count;
@@ -85,6 +95,7 @@ module detect_tb;
       result_base[c] = total;
       total += result_count[c];
       last_end[c] = -1;
+      floor_due[c] = -1;
     end
     if (item_count == 0 || item_count > MAX_ITEMS || total > MAX_RESULTS) begin
       $display("BENCH FAIL vectors missing or too large in %s", case_dir);
@@ -115,17 +126,15 @@ module detect_tb;
       return;
     end
     want = results[result_base[c] + result_index[c]];
-    if (det_subframe !== want[3:0] || det_symbol !== want[7:4] || det_start !== want[8]) begin
-      fail($sformatf("carrier %0d result %0d: subframe %0d symbol %0d start %b, model %0d %0d %b", c,
-                     result_index[c], det_subframe, det_symbol, det_start, want[3:0], want[7:4], want[8]));
+    if (det_subframe !== want[3:0] || det_symbol !== want[7:4] || det_step !== want[8]) begin
+      fail($sformatf("carrier %0d result %0d: subframe %0d symbol %0d step %b, model %0d %0d %b", c,
+                     result_index[c], det_subframe, det_symbol, det_step, want[3:0], want[7:4], want[8]));
     end
     if (dut.held[c] !== want[68:44]) begin
       fail($sformatf("carrier %0d result %0d: metric %h, model %h", c, result_index[c], dut.held[c], want[68:44]));
     end
-    if (dut.u_result.floor[c] !== want[43:16] || noise_floor[16*c +: 16] !== want[43:28]) begin
-      fail($sformatf("carrier %0d result %0d: floor %h, model %h", c, result_index[c], dut.u_result.floor[c],
-                     want[43:16]));
-    end
+    floor_due[c] = cycle + 3;
+    floor_want[c] = want[43:16];
     if (last_end[c] < 0 || cycle - last_end[c] > LATENCY_LIMIT) begin
       fail($sformatf("carrier %0d result %0d: %0d cycles after its burst", c, result_index[c], cycle - last_end[c]));
     end
@@ -135,8 +144,20 @@ module detect_tb;
     if (cycle - last_end[c] < best_latency) begin
       best_latency = cycle - last_end[c];
     end
-    starts += int'(det_start);
+    starts += int'(det_step && !tracker_busy[c]);
+    if (int'(det_step && !tracker_busy[c]) != int'(want[9])) begin
+      fail($sformatf("carrier %0d result %0d: start %b, model %b", c, result_index[c], det_step && !tracker_busy[c],
+                     want[9]));
+    end
     result_index[c]++;
+  endtask
+
+  // The floor is written once the tracker's decision is back
+  task automatic check_floor(int c);
+    if (dut.u_result.floor[c] !== floor_want[c] || noise_floor[16*c +: 16] !== floor_want[c][27:12]) begin
+      fail($sformatf("carrier %0d result %0d: floor %h, model %h", c, result_index[c] - 1, dut.u_result.floor[c],
+                     floor_want[c]));
+    end
   endtask
 
   // Drive and check at the falling edge
@@ -148,6 +169,11 @@ module detect_tb;
     end
     if (det_valid === 1'b1) begin
       check_result();
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (floor_due[c] == cycle) begin
+        check_floor(c);
+      end
     end
 
     ing_ready = ($urandom_range(99) < ready_percent);
@@ -189,7 +215,7 @@ module detect_tb;
         ing_good = it[215];
         if (ing_ready) begin
           if (it[214] && it[215]) begin
-            trk_busy[it[195:194]] = it[216];
+            tracker_busy[it[195:194]] = it[216];
             if (it[203:200] == 4'd0 || it[203:200] == 4'd7) begin
               last_end[it[195:194]] = cycle;
             end

@@ -1,6 +1,7 @@
 """Writes detector unit-bench vectors from the reference model and checks what they must show."""
 
 import cmath
+import copy
 import math
 import os
 import random
@@ -84,6 +85,7 @@ class Scenario:
 
     def bursts(self, specs):
         """specs: (carrier, subframe, symbol, amplitude, busy, cut) run together beat by beat.
+        busy: the carrier is not idle when the tracker takes the result.
         cut: None, or the beat at which the burst is aborted by a marker."""
         streams = []
         for carrier, subframe, symbol, amplitude, busy, cut in specs:
@@ -100,14 +102,20 @@ class Scenario:
             streams.append(beats)
             if cut is None and symbol in (0, 7) and self.enables[carrier]:
                 metric = detect.burst_metric(raws, subframe, symbol, self.cell_ids[carrier])
+                # The power step is what the result would start on an idle carrier
+                step = copy.deepcopy(self.detectors[carrier]).result(metric, False, self.threshold, self.noise_shift)
                 start = self.detectors[carrier].result(metric, bool(busy), self.threshold, self.noise_shift)
-                self.results[carrier].append((subframe, symbol, int(start), self.detectors[carrier].floor, metric))
+                self.results[carrier].append((subframe, symbol, int(step), int(start), self.detectors[carrier].floor,
+                                              metric))
         while any(streams):
             for beats in streams:
                 if beats:
                     self.items.append(beats.pop(0))
 
     def starts(self, carrier):
+        return [n for n, result in enumerate(self.results[carrier]) if result[3]]
+
+    def steps(self, carrier):
         return [n for n, result in enumerate(self.results[carrier]) if result[2]]
 
 
@@ -124,8 +132,8 @@ def write(directory, name, scenario):
                 f.write("%056x\n" % ((it["count"] << 2 | it["kind"]) << 192 | it.get("raw", 0)))
     with open(os.path.join(path, "results.hex"), "w") as f:
         for c in range(4):
-            for subframe, symbol, start, floor, metric in scenario.results[c]:
-                word = metric << 44 | floor << 16 | start << 8 | symbol << 4 | subframe
+            for subframe, symbol, step, start, floor, metric in scenario.results[c]:
+                word = metric << 44 | floor << 16 | start << 9 | step << 8 | symbol << 4 | subframe
                 f.write("%018x\n" % word)
     with open(os.path.join(path, "header.hex"), "w") as f:
         words = [len(scenario.items)] + [len(r) for r in scenario.results] + scenario.cell_ids
@@ -172,7 +180,7 @@ def step_scenario(rng):
             specs.append((c, subframe, symbol, amplitude, busy[c], None))
         s.bursts(specs)
         for c in range(4):
-            if s.results[c][-1][2]:
+            if s.results[c][-1][3]:
                 busy[c] = 1
     for c in range(4):
         expect(s.starts(c) == [step_at[c]], "carrier %d: %d dB step at result %d, starts %s"
@@ -187,7 +195,7 @@ def warmup_scenario(rng):
     for n in range(8):
         s.bursts([(c, n // 2, 7 * (n % 2), amplitude_for(10, sigmas[c]) if n < 6 else 0, 0, None) for c in range(4)])
     for c in range(4):
-        expect(not any(result[2] for result in s.results[c][:4]), "carrier %d: start in the warm-up" % c)
+        expect(not any(result[2] for result in s.results[c][:4]), "carrier %d: step in the warm-up" % c)
     s.set_enables([0, 1, 0, 1])
     s.set_enables([1, 1, 1, 1])
     for n in range(8):
@@ -229,13 +237,33 @@ def busy_scenario(rng):
     return s
 
 
+def idle_first_scenario(rng):
+    # Carriers that are ending when their burst ends. At a symbol-0 result of another subframe the
+    # tracker takes them back to idle first, so a power step is a start and noise moves the floor.
+    # At symbol 7 they stay ending. Carrier 3 is active and steps without a start.
+    sigmas = [24, 60, 24, 60]
+    s = Scenario(rng, [30, 31, 32, 33], sigmas)
+    for n in range(6):
+        s.bursts([(c, n // 2, 7 * (n % 2), 0, 0, None) for c in range(4)])
+    step = [amplitude_for(10, sigmas[0]), 0, 0, amplitude_for(10, sigmas[3])]
+    s.bursts([(0, 5, 0, step[0], 0, None), (1, 5, 0, 0, 0, None), (2, 5, 7, 0, 1, None), (3, 5, 0, step[3], 1, None)])
+    busy = [1, 0, 0, 1]
+    for n in range(4):
+        s.bursts([(c, 6 + n // 2, 7 * (n % 2), 0, busy[c], None) for c in range(4)])
+    expect([s.starts(c) for c in range(4)] == [[6], [], [], []], "starts %s" % [s.starts(c) for c in range(4)])
+    expect(s.steps(3) == [6], "carrier 3 steps %s" % s.steps(3))
+    expect(s.results[1][6][4] != s.results[1][5][4], "carrier 1: floor not moved at its idle-first result")
+    expect(s.results[2][6][4] == s.results[2][5][4], "carrier 2: floor moved while ending")
+    return s
+
+
 def extremes_scenario(rng, threshold, noise_shift):
     # Full-scale and silent bursts at the limits of THRESHOLD and NOISE_SHIFT
     s = Scenario(rng, [20, 21, 22, 23], [0, 0, 900, 1500], threshold, noise_shift)
     for n in range(10):
         amplitude = [4000, 0, 4000, 0] if n % 3 else [0, 4000, 30, 4000]
         s.bursts([(c, n, 7 * (n % 2), amplitude[c], 0, None) for c in range(4)])
-    expect(max(result[4] for result in s.results[0]) > 1 << 23, "full-scale metric below 2^23")
+    expect(max(result[5] for result in s.results[0]) > 1 << 23, "full-scale metric below 2^23")
     return s
 
 
@@ -248,6 +276,7 @@ def main():
     write(directory, "warmup", warmup_scenario(rng))
     write(directory, "cells", cells_scenario(rng))
     write(directory, "busy", busy_scenario(rng))
+    write(directory, "idle_first", idle_first_scenario(rng))
     write(directory, "extremes_high", extremes_scenario(rng, 255, 7))
     write(directory, "extremes_low", extremes_scenario(rng, 1, 0))
 

@@ -20,10 +20,10 @@ module tracker_tb;
   logic [1:0]  det_carrier = '0;
   logic [3:0]  det_subframe = '0;
   logic [3:0]  det_symbol = '0;
-  logic        det_start = 1'b0;
+  logic        det_step = 1'b0;
   logic        sf_start = 1'b0;
   logic [3:0]  sf_num = '0;
-  logic [3:0]  trk_busy;
+  logic        trk_floor;
   logic        job_valid;
   logic        job_ready = 1'b1;
   logic [1:0]  job_carrier;
@@ -56,10 +56,10 @@ module tracker_tb;
     .det_carrier    (det_carrier),
     .det_subframe   (det_subframe),
     .det_symbol     (det_symbol),
-    .det_start      (det_start),
+    .det_step       (det_step),
     .sf_start       (sf_start),
     .sf_num         (sf_num),
-    .trk_busy       (trk_busy),
+    .trk_floor      (trk_floor),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_carrier    (job_carrier),
@@ -107,6 +107,7 @@ module tracker_tb;
   int          hold_job_value;
   int          cycle;
   int          case_total = 0;
+  bit          floor_checked;
 
   task automatic fail(string message);
     errors++;
@@ -173,7 +174,7 @@ module tracker_tb;
         det_carrier = 2'(item.value[0]);
         det_subframe = 4'(item.value[1]);
         det_symbol = 4'(item.value[2]);
-        det_start = 1'(item.value[3]);
+        det_step = 1'(item.value[3]);
       end
       "res": begin
         res_valid = 1'b1;
@@ -183,9 +184,10 @@ module tracker_tb;
         res_found = 1'(item.value[3]);
         res_payload = 15'(item.value[4]);
       end
-      "busy": begin
-        if (int'(trk_busy) != item.value[0]) begin
-          fail($sformatf("trk_busy %b, expected %b", trk_busy, 4'(item.value[0])));
+      "floor": begin
+        floor_checked = 1'b1;
+        if (trk_floor !== 1'(item.value[0])) begin
+          fail($sformatf("trk_floor %b, expected %b", trk_floor, 1'(item.value[0])));
         end
       end
       default: begin
@@ -218,8 +220,12 @@ module tracker_tb;
       det_valid = 1'b0;
       res_valid = 1'b0;
       sf_start = 1'b0;
+      floor_checked = 1'b0;
       while (events.size() > 0 && events[0].cycle == cycle) begin
         apply(events.pop_front());
+      end
+      if (!floor_checked && trk_floor !== 1'b0) begin
+        fail("trk_floor without a detection two cycles before");
       end
     end
 
