@@ -44,13 +44,21 @@ class Ring:
         self.reclaimed = [[False] * SLOTS for _ in range(CARRIERS)]
         self.pending_data = [None] * CARRIERS
         self.pending_exps = [None] * CARRIERS
+        self.pending_tag = [None] * CARRIERS
 
-    def claim(self, carrier):
-        # Accepted re_first of an enabled carrier, not rejected at its start
+    def claim(self, carrier, tag=None):
+        # Accepted re_first of an enabled carrier, not rejected at its start. Every other slot that
+        # holds the same tag is retired as well, readable or with its burst still completing.
         slot = (self.claim_slot[carrier] + 1) % SLOTS
         self.claim_slot[carrier] = slot
         self.valid[carrier][slot] = False
         self.reclaimed[carrier][slot] = True
+        if tag is not None:
+            for other in range(SLOTS):
+                if self.valid[carrier][other] and self.tag[carrier][other] == tag:
+                    self.valid[carrier][other] = False
+            if self.pending_data[carrier] is not None and self.pending_tag[carrier] == tag:
+                self.reclaimed[carrier][self.write_slot[carrier]] = True
         return slot
 
     def transfer(self, t):
@@ -62,6 +70,7 @@ class Ring:
             self.reclaimed[c][slot] = False
             self.pending_data[c] = []
             self.pending_exps[c] = []
+            self.pending_tag[c] = (t.subframe, t.symbol)
         if not t.write:
             self.pending_data[c] = None
             self.pending_exps[c] = None
@@ -104,8 +113,9 @@ class Ring:
 def _self_test():
     from ingress import Transfer
 
-    def burst(ring, carrier, subframe, symbol, seed, abort_at=None):
-        ring.claim(carrier)
+    def burst(ring, carrier, subframe, symbol, seed, abort_at=None, claim=True):
+        if claim:
+            ring.claim(carrier, (subframe, symbol))
         done = None
         for beat in range(300):
             if beat == abort_at:
@@ -126,6 +136,23 @@ def _self_test():
     ring.claim(1)
     assert ring.read(1, 3, 0, 7) == (0, True) and ring.read(1, 3, 1, 7) == (2007, False)
     assert burst(Ring(), 0, 5, 0, 4, abort_at=120) is None
+
+    # A claim with a tag that another slot holds retires it, readable or still completing
+    ring = Ring()
+    burst(ring, 2, 4, 0, 5)
+    burst(ring, 2, 4, 6, 6)
+    assert ring.read(2, 4, 6, 9) == (6009, False)
+    ring.claim(2, (4, 6))
+    assert ring.read(2, 4, 6, 9) == (0, True) and ring.read(2, 4, 0, 9) == (5009, False)
+    assert burst(ring, 2, 4, 6, 7, claim=False) == SlotDone(2, 4, 6) and ring.read(2, 4, 6, 9) == (7009, False)
+    ring = Ring()
+    ring.claim(0, (1, 6))
+    for beat in range(299):
+        ring.transfer(Transfer(0, 1, 6, beat, beat == 0, False, False, True, beat, 0, 0))
+    ring.claim(0, (1, 6))
+    assert ring.transfer(Transfer(0, 1, 6, 299, False, True, True, True, 299, 0, 0)) is None
+    assert ring.read(0, 1, 6, 0) == (0, True)
+    assert burst(ring, 0, 1, 6, 8, claim=False) == SlotDone(0, 1, 6) and ring.read(0, 1, 6, 3) == (8003, False)
     assert placement(2, 1, 5) == (9, 81) and placement(3, 2, 318) == (14, 239)
 
 

@@ -97,6 +97,7 @@ OP_WAIT_HCLK = 0x13
 OP_READ_ONE = 0x14
 OP_BLIND_MEASURE = 0x15
 OP_APPLY_RESET = 0x16
+OP_READ_SPAN = 0x17
 OP_END = 0xFF
 
 
@@ -547,8 +548,8 @@ class Core:
         self.last_detection_time = max(self.last_detection_time, time)
         cell = self.active["carrier"][carrier]
         metric = detect.burst_metric(burst.raws, subframe, symbol, cell["cell_id"])
-        start = self.detectors[carrier].result(metric, self.tracker.busy(carrier), self.active["threshold"],
-                                               self.active["noise_shift"])
+        busy = self.tracker.busy_at(carrier, subframe, symbol)
+        start = self.detectors[carrier].result(metric, busy, self.active["threshold"], self.active["noise_shift"])
         self.run.note_detection(carrier, subframe, symbol, metric, self.detectors[carrier].floor, start)
         self.tracker.detection(carrier, subframe, symbol, start)
         self.collect(time, burst)
@@ -902,6 +903,26 @@ class Run:
     def race(self, carrier, cycles, mode_after=0):
         self.command(OP_RACE, cycles << 32 | mode_after << 8 | carrier)
 
+    def read_span(self, carrier, subframe, symbol, first=0, last=318):
+        # Words first to last in order, one offered at every edge, while the program goes on
+        self.command(OP_READ_SPAN, last << 48 | first << 32 | subframe << 24 | symbol << 20 | carrier << 16)
+
+    def hold_stream(self, cycles):
+        # The stream waits here until the control program has caught up, then cycles more edges pass
+        self.sync_count += 1
+        self.images.stream.append(0x3 << 124 | self.sync_count)
+        self.wait_segment(self.segment_count - 1)
+        self.wait_cycles(cycles)
+        self.command(OP_SYNC, self.sync_count)
+        self.time += cycles
+
+    def phase(self, name):
+        # Names the stream's phase from here on in the bench's mismatch lines
+        if len(name) > 15:
+            raise ValueError("phase name %s longer than 15 characters" % name)
+        self.images.stream.append(0x4 << 124 | int.from_bytes(name.encode(), "big"))
+        self.log.append("phase %s" % name)
+
     def wait_status(self, mask, value, applied=False):
         # applied: the handshake that closes here carried a configuration the core will switch to
         self.command(OP_WAIT_STATUS, (1 if applied else 0) << 64 | mask << 32 | value)
@@ -1070,10 +1091,16 @@ class Run:
 
     # Stream
 
-    def segment(self, entries, gap=0, strobe=None, window=0, gap_probability=0):
-        """entries: (carrier, symbol tag, recipe, burst, changes). strobe: (offset, number)."""
+    def segment(self, entries, gap=0, strobe=None, window=0, gap_probability=0, steady=False):
+        """entries: (carrier, symbol tag, recipe, burst, changes). strobe: (offset, number).
+
+        steady: re_ready must be high at every edge that offers one of its beats, and a steady segment
+        with no gap right after another one follows it with no idle edge.
+        """
+        if steady and (strobe is not None or gap_probability):
+            raise ValueError("a steady segment has no strobe and no idle edges")
         header = 0x1 << 124 | (gap & 0xFFFF) << 108 | (window & 15) << 104 | gap_probability << 72
-        header |= len(entries) << 68 | self.segment_count
+        header |= len(entries) << 68 | (1 if steady else 0) << 64 | self.segment_count
         if strobe is not None:
             header |= 1 << 103 | strobe[1] << 96 | strobe[0] << 80
         self.images.stream.append(header)
@@ -1128,10 +1155,11 @@ class Run:
         return self.segment([], gap, (0, number))
 
     def subframe(self, number, air, layout="interleaved", window=0, next_strobe=(13, 600), reads=True,
-                 latency_sweep=False, gap_probability=0, actions=None):
+                 latency_sweep=False, gap_probability=0, actions=None, order=(0, 1, 2)):
         """Sends one subframe on all carriers.
 
         next_strobe: (symbol, offset) inside this subframe where the strobe of the next one falls.
+        order: the order of symbols 0 to 2 in the interleaved layout.
         actions: {symbol: function} run once that symbol's segment is laid out, for control
         steps in the middle of a subframe.
         """
@@ -1176,7 +1204,7 @@ class Run:
                     self.segment(entries(symbol, [c]), gap, None, mark)
                 segments[2] = self.segment_count - 1
         else:
-            for symbol in range(3):
+            for symbol in order:
                 send(symbol)
         control_end = self.segment_count - 1
         if latency_sweep:
@@ -1558,6 +1586,13 @@ Read port: dense random reads over the data symbols, so that reads meet ingress 
 the same banks, reads of words 300 to 318 and 319 to 511, of slots already reused and of
 the same symbol of an earlier subframe, a read race on carrier 1 across the burst that
 reuses its oldest slot, and an uncontended sweep over every bank of every carrier.
+
+Two bursts of one tag then follow each other on one carrier, and the claim of the second
+must retire the first. On carrier 2 (phase "same tag, busy") the second re_first comes two
+edges after the first re_last, while the first copy is still completing. On carrier 3 (phase
+"same tag, ready") it comes 60 edges later, with the first copy readable. Reads of the tag run
+at every edge across the second copy's arrival (data before the claim, an error from the claim
+on) and over all 319 words once it is readable (the second copy's data).
 """)
     rng = run.rng
     run.subframe(0, {})
@@ -1574,6 +1609,26 @@ reuses its oldest slot, and an uncontended sweep over every bank of every carrie
     run.wait_segment(segments[12])
     run.read_mode(0)
     run.subframe(4, {c: burst_air(0, 10, 3, payload_with(8 + 3, rng), 4, 8) for c in range(4)})
+    run.snapshot_check()
+
+    # Two bursts of one tag: the claim of the second retires the first, still completing on carrier 2
+    # and readable on carrier 3
+    run.strobe(5)
+    for carrier, gap, name in ((2, 0, "same tag, busy"), (3, 60, "same tag, ready")):
+        run.phase(name)
+        bursts = run.render_carrier(5, carrier, idle_air())
+        again = run.render_carrier(5, carrier, idle_air())
+        run.segment([(carrier, 0) + bursts[0] + ({},)])
+        first = run.segment([(carrier, 6) + bursts[6] + ({},)], 200)
+        second = run.segment([(carrier, 6) + again[6] + ({},)], gap)
+        run.wait_segment(first)
+        if gap:
+            run.wait_cycles(READABLE_EDGES + 4)
+        run.read_span(carrier, 5, 6, 0, 199)
+        run.wait_segment(second)
+        run.wait_cycles(READABLE_EDGES + 4)
+        run.read_span(carrier, 5, 6)
+        run.hold_stream(600)
     run.snapshot_check()
     return run
 
@@ -1680,6 +1735,12 @@ two ports at L = 2 and one port at L = 1, then every burst ends in the next subf
 subframes 4 and 5 carrier 3 sends nothing, so neither half closes before the next strobe, which
 then closes both in back-to-back cycles: a half 0 with no job, then one with a finished job, each
 followed by a half 1 with a symbol-7 start whose END must still come out.
+
+Phase "control order": MAX_MISSES 1 is applied and a core reset puts it in use, then two
+subframes of noise, and all four carriers start at symbol 0 with L = 3. In the next subframe
+their control symbols come in the order 0, 2, 1, interleaved beat by beat, each with a 1C
+carrying 0111 at AL4. Every job must wait for symbol 1 and decode its 1C, so the carriers stay
+active with no descriptor.
 """, cells=cells)
     rng = run.rng
     run.subframe(0, {})
@@ -1707,6 +1768,22 @@ followed by a half 1 with a symbol-7 start whose END must still come out.
                      3: idle_air(absent)}, next_strobe=None)
     run.strobe(6, gap=400)
     run.snapshot_check()
+
+    # Control symbols in the order 0, 2, 1 on four active carriers, with one miss enough to abort. The
+    # core reset returns carriers 1 and 2 to idle, whose ENDs came after their freeing strobe.
+    run.phase("control order")
+    run.configure(max_misses=1)
+    run.apply()
+    run.quiet_core_reset()
+    run.hold_stream(200)
+    run.strobe(6)
+    run.subframe(6, {})
+    run.subframe(7, {})
+    run.subframe(8, {c: burst_air(0, 14, 3, payload_with(7, rng), 4, cce, start=True)
+                     for c, cce in enumerate((0, 4, 8, 0))})
+    run.subframe(9, {c: burst_air(0, 14, 3, payload_with(7, rng), 4, cce) for c, cce in enumerate((4, 8, 0, 4))},
+                 order=(0, 2, 1))
+    run.snapshot_check()
     return run
 
 
@@ -1720,6 +1797,12 @@ the burst is aborted after MAX_MISSES = 3. Carrier 3 has L = 1 and PHICH N_g = 2
 13 CCEs exist and the candidates past them are skipped. In subframe 6 carriers 1 and 3,
 whose bursts ended with (X, -) in subframe 5, and carrier 0, whose burst ended with
 (-, Y) in subframe 5, start new bursts at symbol 0 right after the ended ones.
+
+Phase "missed strobe": carrier 2 starts at symbol 0 of subframe 7 and ends there with (X, -),
+and carrier 3 is ending in subframe 7 too. The strobe of subframe 8 never comes. At the strobe
+of subframe 9 both are still ending, and carrier 2 starts again at symbol 0 with a 1C carrying
+0111: the symbol-0 result must return it to idle first and give START at symbol 0, its job must
+decode the 1C, and the strong symbol 7 that follows must start nothing.
 """, cells=cells, max_misses=3)
     rng = run.rng
     run.subframe(0, {})
@@ -1744,6 +1827,15 @@ whose bursts ended with (X, -) in subframe 5, and carrier 0, whose burst ended w
                      1: burst_air(0, 12, 3, payload_with(8, rng), 8, 0, start=True),
                      3: burst_air(0, 14, 1, payload_with(2, rng), 4, 0, start=True)})
     run.snapshot_check()
+
+    # Carriers 2 and 3 end in subframe 7 and the strobe of subframe 8 never comes, so both are idle
+    # again at their symbol-0 results of subframe 9, where carrier 2 starts
+    run.phase("missed strobe")
+    run.subframe(7, {2: burst_air(0, 9, 3, payload_with(8 + 3, rng), 4, 0, start=True),
+                     3: data_air(0, 11)}, next_strobe=None)
+    run.strobe(9, gap=400)
+    run.subframe(9, {2: burst_air(0, 14, 3, payload_with(7, rng), 4, 4, start=True)})
+    run.snapshot_check()
     return run
 
 
@@ -1760,6 +1852,12 @@ ENDs still come out. In subframe 6 all four carriers start bursts with L = 2, an
 of subframe 7 comes 260 edges into their symbol-1 bursts, while the demapper is still on the
 PCFICH of their jobs: every job fails there, one of them in the middle of its PCFICH phase. In
 subframe 7 every carrier must still decode its 1C, which ends the burst.
+
+Phase "late end": in subframe 8 carrier 2 starts at symbol 0 and ends there with (X, -), while
+carrier 0's symbol-0 burst is 200 beats long and rejected. Half 0 therefore closes only at the
+strobe of subframe 9, and carrier 2's END comes after the strobe that would have freed it. Its
+symbol-0 burst of subframe 9 carries a start and a 1C with 0111, which must give START at
+symbol 0 and a decoded 1C.
 """, enables=(1, 1, 1, 0))
     rng = run.rng
 
@@ -1796,6 +1894,17 @@ subframe 7 every carrier must still decode its 1C, which ends the burst.
                  next_strobe=(1, 260))
     run.subframe(7, {c: burst_air(0, 6, 3, payload_with(8 + 4, rng), 4, 0, rnti=0x3333) for c in range(4)})
     run.snapshot_check()
+
+    # Carrier 0's symbol-0 burst is rejected, so half 0 closes only at the strobe of subframe 9 and
+    # carrier 2's END for subframe 8 comes after the strobe that would have freed it
+    run.phase("late end")
+    run.subframe(8, {0: idle_air({0: dict(beats=200, last_at=199)}),
+                     2: burst_air(0, 9, 3, payload_with(8 + 3, rng), 4, 8, rnti=0x3333, start=True)},
+                 next_strobe=None)
+    run.strobe(9, gap=400)
+    run.pause(BLIND_OVERHEAD + 12 * CANDIDATE_EDGES * 64 // acs_units())
+    run.subframe(9, {2: burst_air(0, 14, 3, payload_with(7, rng), 4, 0, rnti=0x3333, start=True)})
+    run.snapshot_check()
     return run
 
 
@@ -1810,6 +1919,12 @@ re_last comes at beat 339, one of 320 beats with no re_last followed by the next
 (each too-long burst counts once, and its beats after beat 299 count nothing more), a
 re_first inside an open burst, a symbol above 13 and a run of stray beats, each counted
 once in BURST_ERRORS and never readable. A normal burst then starts and ends.
+
+Phase "ingress rate": with the carriers idle and no read in flight, after a symbol-0 burst of
+each carrier, symbol 1 of carriers 0 to 3 interleaved beat by beat, then symbols 0 and 2 of
+carrier 1, are offered with re_valid high at every edge. The 1,800 beats must take 1,800 edges,
+with re_ready high at every one of them. A single burst of carrier 2 is then offered alone, and
+its 300 beats must take 300 edges.
 """)
 
     run.configure(cells=WORKLOAD_CELLS)
@@ -1833,6 +1948,20 @@ once in BURST_ERRORS and never readable. A normal burst then starts and ends.
                      3: idle_air({5: dict(tag=14), 9: dict(beats=320, last_at=0x3FF)})})
     run.subframe(1, {})
     run.subframe(2, {c: burst_air(0, 12, 2, payload_with(8, rng), 4, 4, start=True) for c in range(4)})
+    run.snapshot_check()
+
+    # A beat at every edge with no read in flight: symbol 1 of every carrier interleaved, then symbols 0
+    # and 2 of carrier 1 back to back, and later one burst alone
+    run.phase("ingress rate")
+    air = [run.render_carrier(3, c, idle_air()) for c in range(4)]
+    again = run.render_carrier(3, 1, idle_air())
+    run.segment([(c, 0) + air[c][0] + ({},) for c in range(4)])
+    run.pause(400)
+    run.segment([(c, 1) + air[c][1] + ({},) for c in range(4)], steady=True)
+    run.segment([(1, 0) + again[0] + ({},)], steady=True)
+    run.segment([(1, 2) + air[1][2] + ({},)], steady=True)
+    run.pause(400)
+    run.segment([(2, 2) + air[2][2] + ({},)], steady=True)
     run.snapshot_check()
     return run
 

@@ -76,6 +76,13 @@ class Tracker:
     def busy(self, carrier):
         return self.state[carrier] != IDLE
 
+    def busy_at(self, carrier, subframe, symbol):
+        # State in which a detector result of this cycle is taken: an ending carrier whose freeing
+        # strobe was missed is idle again at a symbol-0 result of another subframe
+        if symbol == 0 and self.state[carrier] == ENDING and subframe != self.end_subframe[carrier]:
+            return False
+        return self.busy(carrier)
+
     def configure(self, max_misses=None, enabled=None):
         if max_misses is not None:
             self.max_misses = max_misses
@@ -208,7 +215,7 @@ def _self_test():
     t.result(0, 4, 0, True, 12 << 11)
     assert t.descriptors[-1] == Descriptor(END, 0, 4, 6, 12, 12 << 11)
     t.strobe(6)
-    assert t.state[0] == ENDING
+    assert t.state[0] == ENDING and not t.busy_at(0, 6, 0) and t.busy_at(0, 4, 0) and t.busy_at(0, 6, 7)
     t.strobe(5)
     assert not t.busy(0)
     t.result(3, 5, 0, True, 0)

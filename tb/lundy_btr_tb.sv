@@ -18,6 +18,7 @@ module lundy_btr_tb;
   localparam int READ_LATENCY_LIMIT = 7;
   localparam int READ_STUCK_LIMIT = 200;
   localparam int INGRESS_HOLD_LIMIT = 7;
+  localparam int PHASE_PRINT_LIMIT = 6;
 
   // Both resets together at power-up, the latest close of a handshake after an hclk reset, and the cycles
   // after an hclk reset in which STATUS.PLL_LOCK reads 0, in hclk cycles
@@ -56,6 +57,7 @@ module lundy_btr_tb;
   localparam int OP_READ_ONE = 'h14;
   localparam int OP_BLIND_MEASURE = 'h15;
   localparam int OP_APPLY_RESET = 'h16;
+  localparam int OP_READ_SPAN = 'h17;
   localparam int OP_END = 'hFF;
 
   // Read expectations
@@ -186,6 +188,7 @@ module lundy_btr_tb;
   int cycle;
   int step;
   int error_count;
+  int printed_count;
   bit bench_running;
 
   // Clocks
@@ -227,17 +230,40 @@ module lundy_btr_tb;
   end
 
   // Reporting
+  string phase_name;
+  int phase_printed;
+  int phase_hidden;
+
+  function automatic string run_label();
+    return phase_name == "" ? test_name : {test_name, " [", phase_name, "]"};
+  endfunction
+
+  function automatic void end_phase();
+    if (phase_hidden > 0) begin
+      $display("BENCH FAIL %s: %0d more mismatches in this phase", run_label(), phase_hidden);
+    end
+    phase_name = "";
+    phase_printed = 0;
+    phase_hidden = 0;
+  endfunction
+
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s: %s (core cycle %0d, step %0d, time %0t)", test_name, message, cycle, step, $time);
     error_count++;
-    if (error_count >= 20) begin
+    if (phase_name != "" && phase_printed >= PHASE_PRINT_LIMIT) begin
+      phase_hidden++;
+      return;
+    end
+    phase_printed++;
+    printed_count++;
+    $display("BENCH FAIL %s: %s (core cycle %0d, step %0d, time %0t)", run_label(), message, cycle, step, $time);
+    if (printed_count >= 20) begin
       $display("BENCH FAIL %s: too many errors, stopping", test_name);
       $finish;
     end
   endfunction
 
   function automatic void fatal(input string message);
-    $display("BENCH FAIL %s: %s (core cycle %0d, step %0d, time %0t)", test_name, message, cycle, step, $time);
+    $display("BENCH FAIL %s: %s (core cycle %0d, step %0d, time %0t)", run_label(), message, cycle, step, $time);
     $finish;
   endfunction
 
@@ -451,6 +477,13 @@ module lundy_btr_tb;
   int segment_strobe_number;
   int segment_gap_probability;
   int segment_entries;
+  bit segment_steady;
+  int steady_first_segment;
+  int steady_beats;
+  int steady_edges;
+  int steady_low;
+  int steady_first_low;
+  int steady_first_edge;
   int segment_accepted;
   int segment_done_id;
   int entry_carrier [4];
@@ -492,6 +525,9 @@ module lundy_btr_tb;
   int race_symbol;
   bit directed_valid;
   int directed_request;
+  int span_request;
+  int span_next;
+  int span_last;
   bit read_presenting;
   int sweep_queue [$];
   bit sweep_active;
@@ -680,6 +716,7 @@ module lundy_btr_tb;
           segment_strobe_at = int'(line[95:80]);
           segment_gap_probability = int'(line[79:72]);
           segment_entries = int'(line[71:68]);
+          segment_steady = line[64];
           segment_id = int'(line[31:0]);
           segment_strobe_done = 0;
           segment_accepted = 0;
@@ -704,6 +741,19 @@ module lundy_btr_tb;
           if (sync_posted < int'(line[31:0])) begin
             return;
           end
+          stream_pc++;
+        end
+        4'h4: begin
+          string name;
+          end_phase();
+          name = "";
+          for (int k = 14; k >= 0; k--) begin
+            if (line[8 * k +: 8] != 8'h00) begin
+              name = {name, string'(line[8 * k +: 8])};
+            end
+          end
+          phase_name = name;
+          $display("NOTE phase %s from core cycle %0d", name, cycle);
           stream_pc++;
         end
         4'hF: begin
@@ -743,6 +793,28 @@ module lundy_btr_tb;
     end
   endtask
 
+  // A steady segment that directly follows a steady one is offered from the next edge on
+  function automatic bit steady_follows();
+    logic [127:0] line;
+    if (stream_pc > stream_count) begin
+      return 0;
+    end
+    line = stream_image[stream_pc];
+    return line[127:124] == 4'h1 && line[64] && line[123:108] == '0;
+  endfunction
+
+  task automatic report_steady();
+    $display("NOTE steady segments %0d to %0d: %0d beats in %0d edges, re_ready low at %0d", steady_first_segment,
+             segment_id, steady_beats, steady_edges, steady_low);
+    if (steady_low > 0 || steady_edges != steady_beats) begin
+      fail($sformatf("re_valid high at every edge of segments %0d to %0d, but %0d beats took %0d edges with re_ready low at %0d of them (first at edge %0d)",
+                     steady_first_segment, segment_id, steady_beats, steady_edges, steady_low, steady_first_low));
+    end
+    steady_beats = 0;
+    steady_low = 0;
+    steady_first_edge = -1;
+  endtask
+
   task automatic stream_step();
     frame_sf_start = 1'b0;
 
@@ -766,8 +838,16 @@ module lundy_btr_tb;
         segment_strobe_done = 1;
       end
       if (segment_complete()) begin
+        bit chained;
+        chained = segment_steady && steady_follows();
+        if (segment_steady && !chained) begin
+          report_steady();
+        end
         finish_segment();
-        return;
+        if (!chained) begin
+          return;
+        end
+        load_segment();
       end
       if (hold_limit >= 0 && beats_accepted >= hold_limit) begin
         return;
@@ -791,6 +871,18 @@ module lundy_btr_tb;
       re_last = entry_sent[present_entry] == entry_last_at[present_entry];
       re_data = synthesize_beat(entry_recipe[present_entry], entry_sent[present_entry] % 300);
       presenting = 1;
+      if (segment_steady && steady_first_edge < 0) begin
+        steady_first_edge = cycle + 1;
+        steady_first_segment = segment_id;
+      end
+    end
+
+    // Every edge of a steady segment must take its beat
+    if (presenting && segment_steady && outputs_settled() && !re_ready) begin
+      if (steady_low == 0) begin
+        steady_first_low = cycle + 1;
+      end
+      steady_low++;
     end
 
     // Taken at the coming edge
@@ -800,6 +892,10 @@ module lundy_btr_tb;
       segment_accepted++;
       beats_accepted++;
       presenting = 0;
+      if (segment_steady) begin
+        steady_beats++;
+        steady_edges = cycle + 1 - steady_first_edge + 1;
+      end
       if (segment_complete()) begin
         if (segment_window > 0) begin
           control_edge[segment_window] = cycle + 1;
@@ -912,6 +1008,13 @@ module lundy_btr_tb;
         subframe = (directed_request >> 24) & 15;
         symbol = (directed_request >> 20) & 15;
         directed_valid = 0;
+        want = 1;
+      end else if (span_next <= span_last) begin
+        carrier = (span_request >> 16) & 3;
+        subframe = (span_request >> 24) & 15;
+        symbol = (span_request >> 20) & 15;
+        word = span_next;
+        span_next++;
         want = 1;
       end else if (read_mode == 2 && race_cycles > 0) begin
         race_cycles--;
@@ -1666,6 +1769,13 @@ module lundy_btr_tb;
 
       OP_APPLY_RESET: apply_across_reset(line);
 
+      // Reads of one symbol, words in order, one offered at every edge; the program goes on meanwhile
+      OP_READ_SPAN: begin
+        span_request = int'(line[31:0]);
+        span_next = int'(line[40:32]);
+        span_last = int'(line[56:48]);
+      end
+
       OP_BLIND_MEASURE: measure_blind_cycles(int'(line[3:0]), int'(line[23:16]), int'(line[63:32]));
 
       default: fatal($sformatf("unknown control opcode %h", opcode));
@@ -1905,6 +2015,20 @@ module lundy_btr_tb;
     race_symbol = 0;
     directed_valid = 0;
     directed_request = 0;
+    span_request = 0;
+    span_next = 1;
+    span_last = 0;
+    phase_name = "";
+    phase_printed = 0;
+    phase_hidden = 0;
+    printed_count = 0;
+    segment_steady = 0;
+    steady_first_segment = 0;
+    steady_beats = 0;
+    steady_edges = 0;
+    steady_low = 0;
+    steady_first_low = 0;
+    steady_first_edge = -1;
     read_presenting = 0;
     sweep_active = 0;
     sweep_max_latency = 0;
@@ -1960,6 +2084,7 @@ module lundy_btr_tb;
     if (workload_figures) begin
       print_figures();
     end
+    end_phase();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
