@@ -369,7 +369,8 @@ This is exactly half the sum of h(m) conj h(m+1) for the descrambled
 h(m) = q(m) conj s(m). The metric is \|Re C\| + \|Im C\| and needs 25 bits. It
 is never negative, and in noise alone its mean grows with the noise power.
 
-At the end of each such burst the carrier gets a result. The floor F is kept in
+At the end of each such burst the carrier gets a result, which the tracker takes
+at most 190 edges after the edge that accepts the burst's ``re_last``. The floor F is kept in
 eighths of the metric, in 28 bits. The first result after the core reset, or
 after the carrier is enabled, sets F = 8 x metric. The next three results update
 the floor by F += (8 x metric - F) >>> NOISE_SHIFT whatever the tracker state, and
