@@ -56,7 +56,7 @@ set frame_budget [expr {ceil(0.45 * $core_period)}]
 set_input_delay {*}$core_outside -max $frame_budget [get_ports frame_*]
 set_input_delay {*}$core_outside -min 0 [get_ports frame_*]
 
-# AHB-Lite, including the synchronously released ahb_hresetn
+# AHB-Lite, including the release of ahb_hresetn
 set hclk_outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
@@ -64,6 +64,16 @@ set_input_delay {*}$hclk_outside -max 1250 $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 1250 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+
+# AHB reset assertion
+# The fabric releases ahb_hresetn synchronously, so its rise keeps the AHB input budget above, but
+# asserts it asynchronously. The fall reaches staging, CTRL and the handshakes only through
+# u_ahb_regs/u_hresetn_sync. It also clears the bus flops directly, which the next edge clears again and
+# whose loads take them a cycle later or leave as bus outputs that the master in reset ignores. One hclk
+# period bounds the fall.
+set_max_delay $hclk_period -ignore_clock_latency -fall_from [get_ports ahb_hresetn]
+# No hold check on the asynchronous assertion
+set_false_path -hold -fall_from [get_ports ahb_hresetn]
 
 # Core reset
 # core_rst_n is asynchronous and only reaches the first stage of the core reset synchronizer here.
@@ -131,10 +141,11 @@ set status_stages [crossing_pins {
   u_ahb_regs/u_*_send/u_ack_sync/stage1_q*/D 2
   u_ahb_regs/u_need_config_sync/stage1_q*/D 1
   u_ahb_regs/u_core_reset_sync/stage1_q*/D 1
+  u_ahb_regs/u_snapshot_valid_sync/stage1_q*/D 1
 }]
-# The acknowledges are held until their request falls, and need_config and the synchronized core reset
-# are levels, so one core period bounds them and the btr_sync stages absorb the skew. Hold has no
-# meaning here. The port synchronizer u_core_port_sync is covered by the core_rst_n exceptions.
+# The acknowledges are held until their request falls, and need_config, the synchronized core reset and
+# the snapshot valid flag are levels, so one core period bounds them and the btr_sync stages absorb the
+# skew. Hold has no meaning here. The port synchronizer u_core_port_sync is covered by the core_rst_n exceptions.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core] -to $status_stages
 # No hold check into the status synchronizers
 set_false_path -hold -from [get_clocks core] -to $status_stages
@@ -146,9 +157,10 @@ for {set bit 0} {$bit < 24} {incr bit} {
   dict set snapshot_bits "u_ahb_regs/hrdata\[$bit\]*/D" 1
 }
 set snapshot_words [crossing_pins $snapshot_bits]
-# The held snapshot changes only while a snapshot handshake is open, and the read data register takes
-# it only while none is pending or open, many hclk cycles after the last change. One core period
-# bounds the words, with no hold check.
+# The held snapshot has no reset and changes only at a capture, while a snapshot handshake is open. A
+# core reset clears only its valid flag, which reaches the read data through u_snapshot_valid_sync and
+# turns the words off there. The read data register takes the words only while no snapshot is pending
+# or open, many hclk cycles after the last change. One core period bounds the words, with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core] -to $snapshot_words
 # No hold check on the snapshot words
 set_false_path -hold -from [get_clocks core] -to $snapshot_words

@@ -140,7 +140,7 @@ Ports
      - in
      - 1
      - Reset of the hclk domain, asserted asynchronously and released synchronously
-       to hclk by the fabric
+       to hclk by the fabric. It must stay low for at least three hclk edges.
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
        ``ahb_hwdata``, ``ahb_hready``
      - in
@@ -673,8 +673,9 @@ Software writes the staging registers and then sets CTRL.APPLY. The hclk side
 keeps a held copy of the configuration, which has no reset of its own. The write
 that sets CTRL.APPLY takes effect at the hclk edge that ends its data phase, and
 the APPLY is pending from that edge. A pending APPLY starts at the next hclk edge
-at which no handshake is open and ``ahb_hresetn`` is high, so with no handshake
-open it starts at the first edge after the write. That edge copies staging into
+at which no handshake is open and the register file is not in reset (see `APPLY
+and the hclk reset`_), so with no handshake open it starts at the first edge after
+the write. That edge copies staging into
 the held copy and opens a four-phase handshake. The core captures the held copy
 and acknowledges, and the held copy does not change while the handshake is open.
 While the core runs, a handshake closes within 40 hclk cycles of its start. The
@@ -714,17 +715,20 @@ Resets
    * - ``core_rst_n``
      - All ring slots become invalid, bursts in flight are dropped, every tracker
        returns to idle, the descriptor FIFO empties, jobs and candidates are
-       dropped, the detector floors are cleared, the counters and the snapshot
-       clear, and CONFIG_VALID falls. An open configuration handshake completes.
+       dropped, the detector floors are cleared, the counters clear, the held
+       snapshot is marked invalid, and CONFIG_VALID falls. An open configuration
+       handshake completes.
      - ``re_ready``, ``rd_req_ready``, ``rd_rsp_valid`` and ``desc_valid`` are
        low. Requests accepted before the reset get no response. The hclk side
-       runs on, and snapshot reads return 0 after the reset.
+       runs on. A snapshot read returns the old word or 0 while the reset reaches
+       the hclk side, and 0 if its address phase is at the fourth hclk edge after
+       the first core edge in reset or later, until the next SNAPSHOT completes.
    * - ``ahb_hresetn``
      - Staging, CTRL, PLL_CTRL and the hclk side of the register file return to
-       their reset values, and a pending APPLY or SNAPSHOT is discarded. An open
-       handshake is not cut short, and the held copy keeps its value. CTRL.APPLY
-       reads 1 until a handshake that an APPLY opened before the reset closes
-       (see `APPLY and the hclk reset`_).
+       their reset values two edges late, and a pending APPLY or SNAPSHOT is
+       discarded then. An open handshake is not cut short, and the held copy
+       keeps its value. CTRL.APPLY reads 1 until a handshake that an APPLY opened
+       before the reset closes (see `APPLY and the hclk reset`_).
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and a transfer
        presented during reset has no effect. The core keeps running on the
        configuration it last captured.
@@ -746,37 +750,47 @@ into the held copy.
 APPLY and the hclk reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+``ahb_hresetn`` is asserted asynchronously, so it can fall just before any hclk
+edge. The bus interface takes it at once. From the first edge F with
+``ahb_hresetn`` low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and a
+transfer whose address phase is at an edge with ``ahb_hresetn`` low has no effect.
+Staging, CTRL, PLL_CTRL, the pending requests and the handshakes see the reset
+through a two-stage synchronizer, so that a fall close to an edge can never leave
+the held copy partly loaded. They run on as usual at F and F + 1, and take their
+reset values at every edge from F + 2 up to the second edge after the release. A
+write in the data phase of the first transfer after the release still takes
+effect. An assertion inside the synchronizer's setup window counts from that edge
+or the next, which is why the port row asks for three edges low.
+
 ``ahb_hresetn`` can fall anywhere between the write that sets CTRL.APPLY and the
-core's acknowledge, while the core runs on. What happens depends only on where the
-APPLY stands at the first hclk edge with ``ahb_hresetn`` low. For a write whose
-data phase ends at edge W, with no handshake open before it, the cases are these:
+core's acknowledge, while the core runs on. For a write whose data phase ends at
+edge W, with no handshake open before it, the cases are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 22 54
 
-   * - First edge with ``ahb_hresetn`` low
-     - APPLY at that edge
+   * - First edge F with ``ahb_hresetn`` low
+     - APPLY at F + 2
      - Outcome
-   * - W
+   * - W - 1 or earlier
      - not written
-     - The write has no effect. No handshake opens, the held copy keeps its
-       value, and the core keeps its configuration.
-   * - W + 1
-     - pending
-     - The APPLY is discarded, with the same outcome as above. Staging is not
-       copied into the held copy.
-   * - W + 2 or later
-     - started
-     - The handshake completes with the held copy unchanged, whether the
-       acknowledge comes during the reset or after it. The core switches to the
-       applied configuration at the first strobe after the capture.
+     - The write's address phase saw the reset, so it has no effect. No
+       handshake opens, the held copy keeps its value, and the core keeps its
+       configuration.
+   * - W or later
+     - started at W + 1
+     - The handshake starts at W + 1 with the whole staging copy in the held
+       copy, and completes whether the acknowledge comes during the reset or
+       after it. The core switches to the applied configuration at the first
+       strobe after the capture.
 
-An APPLY that waits behind an open handshake is pending until that handshake
-closes, so the reset discards it, and the open handshake completes with the held
-copy that it started with. In every case the core uses either the configuration
-that it had or the complete applied one, never a mix of fields from the two, and a
-later core reset captures the same held copy.
+An APPLY that waits behind an open handshake stays pending. It starts at F or
+F + 1 if that handshake has closed by then, and is discarded at F + 2 otherwise,
+while the open handshake completes with the held copy that it started with. In
+every case the core uses either the configuration that it had or the complete
+applied one, never a mix of fields from the two, and a later core reset captures
+the same held copy.
 
 After the release, staging, PLL_CTRL and CTRL.SNAPSHOT read their reset values,
 and the first transfer is served as after any hclk reset. CTRL.APPLY reads 0 when
@@ -786,7 +800,7 @@ it closes, as the field text of CTRL.APPLY gives. Both read 0 at the latest 40
 hclk cycles after the release. CTRL.APPLY then stays 0 until the next APPLY, and
 STATUS.HANDSHAKE_OPEN until the next APPLY or core reset, and a new APPLY starts
 as usual. For example, software that sets CTRL.APPLY and loses the bus to a reset
-two cycles later finds staging at its reset values and CTRL.APPLY at 1 until the
+in the next cycle finds staging at its reset values and CTRL.APPLY at 1 until the
 handshake closes, and the core still switches to the applied configuration at the
 next strobe.
 
@@ -795,7 +809,8 @@ First cycle after each reset
 
 After ``ahb_hresetn`` rises, the register file serves the transfer whose address
 phase is presented at the first hclk edge with ``ahb_hresetn`` high, with zero
-wait states.
+wait states. A write in that transfer takes effect although staging and CTRL are
+still being reset at the end of its data phase.
 
 STATUS.PLL_LOCK comes through a two-stage synchronizer that the hclk reset
 clears, so the first two reads after the release return 0 in that field, as its
@@ -873,10 +888,15 @@ Where requests meet
      - The handshake completes with the held copy unchanged. After a core reset
        the core asks for the held copy again.
    * - ``ahb_hresetn`` between an APPLY write and its acknowledge
-     - The write has no effect or the APPLY is discarded, both with the held copy
-       unchanged, or its handshake completes, as `APPLY and the hclk reset`_ gives
-       by edge. The core never uses a mix of two configurations, and the handshake
-       closes without software.
+     - The write has no effect, with the held copy unchanged, or its handshake
+       starts and completes, as `APPLY and the hclk reset`_ gives by edge. An
+       APPLY waiting behind an open handshake may be discarded. The core never
+       uses a mix of two configurations, and the handshake closes without
+       software.
+   * - ``core_rst_n`` during a snapshot read
+     - The old word or 0. The held snapshot words never change outside a
+       snapshot handshake, and the read turns them off once the hclk side sees
+       the reset.
    * - Configuration switch at a frame strobe with traffic in flight
      - Work that runs across the switch may use either configuration.
 

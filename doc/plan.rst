@@ -618,9 +618,11 @@ port in func. The outputs keep the ideal edge under a max delay of one test peri
 ``core_rst_n`` reaches the core through ``u_core_reset_sync``. While the PLL is
 locked both of its edges pass a two-flop synchronizer and a release stage, so
 port handshake outputs never change between core edges. Loss of lock asserts the
-core reset at once, with the core clock stopped. ``ahb_hresetn`` is released
-synchronously by the AHB fabric and is used directly as the synchronous reset of
-the hclk domain. In test mode the synchronizer passes ``core_rst_n`` straight
+core reset at once, with the core clock stopped. ``ahb_hresetn`` is asserted
+asynchronously and released synchronously by the AHB fabric. It clears the bus
+flops of the register file directly, and reaches staging, CTRL, the handshakes and
+the held copy only through the two-flop ``u_hresetn_sync``, so that a fall just
+before an edge cannot load part of the held copy. In test mode the synchronizer passes ``core_rst_n`` straight
 through. Registers use synchronous reset because no ASAP7 scan flop has an
 asynchronous one, and only ``btr_reset_sync`` uses asynchronous-reset flops
 (DFFASRHQNx1, QN only), which stay off the chains. What each reset does at the
@@ -672,6 +674,18 @@ capture run both trees from ``test_clk``, so they have no crossing exceptions.
      - 3
      - Hold has no meaning on an asynchronous input.
    * - func
+     - falling edge from ``ahb_hresetn``
+     - max delay, 1 hclk period
+     - not counted
+     - Asynchronous assertion. It reaches ``u_ahb_regs/u_hresetn_sync`` and the
+       bus flops, which the next edge clears again and whose loads take them a
+       cycle later. The release stays under the AHB input budget.
+   * - func
+     - as above
+     - false path, hold
+     - not counted
+     - Hold has no meaning on an asynchronous assertion.
+   * - func
      - through ``u_pll/lock``
      - max delay, 1 core period
      - 4
@@ -710,23 +724,25 @@ capture run both trees from ``test_clk``, so they have no crossing exceptions.
      - ``PLL_CTRL.RESET`` reaches these pins only through the PLL. The lock
        bound limits the paths, and the release passes the three flops.
    * - func
-     - core to ``u_ahb_regs/u_*_send/u_ack_sync``, ``u_need_config_sync`` and
-       ``u_core_reset_sync``, ``stage1_q*/D``
+     - core to ``u_ahb_regs/u_*_send/u_ack_sync``, ``u_need_config_sync``,
+       ``u_core_reset_sync`` and ``u_snapshot_valid_sync``, ``stage1_q*/D``
      - max delay, 1 core period
-     - 4
-     - The acknowledges are held until their request falls, and the other two
+     - 5
+     - The acknowledges are held until their request falls, and the other three
        are levels, each into a ``btr_sync`` first stage.
    * - func
      - as above
      - false path, hold
-     - 4
+     - 5
      - The synchronizer absorbs the skew.
    * - func
      - core to ``u_ahb_regs/hrdata[23:0]``, ``D`` pins
      - max delay, 1 core period
      - 24
-     - The held snapshot changes only while a snapshot handshake is open, and
-       the read data register takes it only while none is pending or open.
+     - The held snapshot has no reset and changes only at a capture, while a
+       snapshot handshake is open. The read data register takes it only while
+       none is pending or open and the synchronized valid flag, which a core
+       reset clears, is high.
    * - func
      - as above
      - false path, hold

@@ -1016,7 +1016,7 @@ class Run:
             side.edge()
             side.edge()
         if offset == 0:
-            side.edge(reset=True)
+            side.edge(reset=True, apply_write=True)
         else:
             side.edge(apply_write=True)
             for _ in range(offset - 1):
@@ -1479,8 +1479,9 @@ new RNTI at the next strobe, although staging has returned to its reset values.
 
 After a snapshot and a core reset with the stream paused, ahb_hresetn falls alone between
 an APPLY write and its acknowledge, with the core running. For a write whose data phase
-ends at hclk edge W, the reset falls at W + 0, at W + 1 (APPLY still pending), and at
-W + 2, 3, 5, 8 and 12 (handshake open or closing), for one to eight edges. Every trial asks
+ends at hclk edge W, the reset falls at W + 0 and W + 1 (the APPLY still starts at W + 1,
+since the registers see the reset two edges late), and at W + 2, 3, 5, 8 and 12 (handshake
+open or closing), for one to eight edges. Every trial asks
 for carriers 0 to 2 to flip their enables and gives carrier 3 a new cell ID and noise
 shift, so a mix of old and new fields shows. The transfer in the first cycle after each
 release is a read or a write. Staging, PLL_CTRL and CTRL.SNAPSHOT must then read their
@@ -1488,8 +1489,8 @@ reset values, STATUS.PLL_LOCK must read 0 in the first two hclk cycles and 1 fro
 third, STATUS.HANDSHAKE_OPEN must fall within 40 hclk cycles, and CTRL.APPLY must read 1
 only while a handshake opened before the reset is open. A strobe and one symbol-0 burst
 per carrier follow, and a read of each carrier shows the enables in use. A core reset after
-the W + 1 trial must bring the core back on the held copy, unchanged by the discarded
-APPLY. In the last trial a second APPLY waits behind the first one's open handshake when
+the W + 1 trial must bring the core back on the held copy that this APPLY wrote. In the
+last trial a second APPLY waits behind the first one's open handshake when
 the reset falls at W + 1, and the core reset after it must show the first APPLY's copy.
 Floors and counters are compared at the end.
 """)
@@ -1544,7 +1545,7 @@ def apply_reset_trials(run, number):
         run.probe(number % 10)
         number += 1
 
-        # A discarded APPLY must leave the held copy as it was
+        # The core comes back on the held copy after a core reset
         if offset == 1:
             run.quiet_core_reset()
             run.probe(number % 10)

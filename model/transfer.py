@@ -28,14 +28,18 @@ class TransferSide:
         self.pending = False
         self.open = False
         self.captures = []
+        self.low_edges = 0
 
     def write_staging(self, config):
         self.staging = copy.deepcopy(config)
 
     def edge(self, reset=False, apply_write=False):
-        # The reset wins over the write that ends its data phase at this edge and over a start. An open
-        # handshake runs on.
-        if reset:
+        # ahb_hresetn reaches staging and CTRL through two synchronizer stages, so the first two edges
+        # with it low run as usual: a write that ends its data phase there takes effect, and a pending
+        # APPLY can start. From the third such edge the reset wins over a start, and an open handshake
+        # runs on.
+        self.low_edges = self.low_edges + 1 if reset else 0
+        if self.low_edges > 2:
             self.staging = copy.deepcopy(self.reset_config)
             self.pending = False
             return

@@ -3,7 +3,8 @@
 // two-cycle ERROR response. Read data is registered at the end of the address phase, so snapshot words
 // from the core side land in hclk flops while the snapshot handshake is closed. Configuration goes to the
 // core as a held copy behind a four-phase handshake that neither reset cuts short, and the held copy
-// loads the reset configuration only while both resets are asserted.
+// loads the reset configuration only while both resets are asserted. The bus flops take hresetn as it
+// comes, and everything that can reach the held copy or a handshake takes it through a synchronizer.
 module btr_ahb_regs
   import lundy_pkg::*;
 (
@@ -39,7 +40,8 @@ module btr_ahb_regs
   output logic        snapshot_req,
   input  logic        snapshot_ack,
   output logic [5:0]  status_index,
-  input  logic [31:0] status_rdata
+  input  logic [31:0] status_rdata,
+  input  logic        snapshot_valid
 );
 
   // Word indices
@@ -62,6 +64,19 @@ module btr_ahb_regs
   logic unused_bus_inputs;
 
   assign unused_bus_inputs = ^{hburst, hprot, hmastlock, htrans[0], hwdata[31:20]};
+
+  // hresetn is asserted asynchronously and released synchronously. Its fall reaches the registers
+  // behind the bus flops only through this synchronizer, so that an assertion close to an edge cannot
+  // tear staging, a pending request or the held copy. Those registers take the reset two edges late,
+  // and a write in the data phase of the first transfer after the release still wins over it.
+  logic hresetn_sync;
+
+  btr_sync u_hresetn_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .data_in  (hresetn),
+    .data_out (hresetn_sync)
+  );
 
   // Status synchronizers
   logic pll_lock_sync;
@@ -96,7 +111,7 @@ module btr_ahb_regs
     .data_out (core_port_running_sync)
   );
 
-  assign both_reset = ~hresetn & ~core_port_running_sync;
+  assign both_reset = ~hresetn_sync & ~core_port_running_sync;
   assign clear_n = ~both_reset;
 
   btr_sync u_need_config_sync (
@@ -104,6 +119,16 @@ module btr_ahb_regs
     .rst_n    (clear_n),
     .data_in  (need_config),
     .data_out (need_config_sync)
+  );
+
+  // No reset, so that it follows the core's flag through an hclk reset alone
+  logic snapshot_valid_sync;
+
+  btr_sync u_snapshot_valid_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .data_in  (snapshot_valid),
+    .data_out (snapshot_valid_sync)
   );
 
   // Address phase decode
@@ -169,6 +194,7 @@ module btr_ahb_regs
 
   // Staging registers and PLL control
   cfg_t                        staging_q;
+  cfg_t                        staging_kept;
   cfg_t                        staging_next;
   carrier_cfg_t [CARRIERS-1:0] carrier_next;
   logic [CARRIERS-1:0][31:0]   carrier_value;
@@ -179,29 +205,27 @@ module btr_ahb_regs
   logic                        pll_reset_q;
   logic                        pll_reset_next;
 
+  // Reset under any write of this edge
+  assign staging_kept = hresetn_sync ? staging_q : CFG_RESET;
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
     assign write_carrier[c] = write_q & (write_index_q == INDEX_CARRIER_CFG + 6'(c));
     assign carrier_next[c] = write_carrier[c] ? {hwdata[16], hwdata[12], hwdata[14:13], hwdata[8:0]}
-                                              : staging_q.carrier[c];
+                                              : staging_kept.carrier[c];
     assign carrier_value[c] = {15'd0, carrier_next[c].enable, 1'b0, carrier_next[c].phich_ng,
                                carrier_next[c].two_crs_ports, 3'd0, carrier_next[c].cell_id};
   end
 
-  assign rnti_next = write_track ? hwdata[15:0] : staging_q.rnti;
-  assign max_misses_next = write_track ? hwdata[19:16] : staging_q.max_misses;
-  assign threshold_next = write_detect ? hwdata[7:0] : staging_q.threshold;
-  assign noise_shift_next = write_detect ? hwdata[10:8] : staging_q.noise_shift;
+  assign rnti_next = write_track ? hwdata[15:0] : staging_kept.rnti;
+  assign max_misses_next = write_track ? hwdata[19:16] : staging_kept.max_misses;
+  assign threshold_next = write_detect ? hwdata[7:0] : staging_kept.threshold;
+  assign noise_shift_next = write_detect ? hwdata[10:8] : staging_kept.noise_shift;
   assign staging_next = {carrier_next, rnti_next, max_misses_next, threshold_next, noise_shift_next};
-  assign pll_reset_next = write_pll_ctrl ? hwdata[0] : pll_reset_q;
+  assign pll_reset_next = write_pll_ctrl ? hwdata[0] : (pll_reset_q & hresetn_sync);
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      staging_q <= CFG_RESET;
-      pll_reset_q <= 1'b0;
-    end else begin
-      staging_q <= staging_next;
-      pll_reset_q <= pll_reset_next;
-    end
+    staging_q <= staging_next;
+    pll_reset_q <= pll_reset_next;
   end
 
   assign pll_reset = pll_reset_q;
@@ -215,9 +239,9 @@ module btr_ahb_regs
   logic cfg_open;
   logic apply_want;
 
-  // The hclk reset is synchronous, so apply_pending_q is still set at its first edge. It must not start
-  // the handshake there, because that reset discards it.
-  assign apply_want = apply_pending_q & hresetn;
+  // apply_pending_q is still set at the first edge of the synchronized reset, which discards it, so it
+  // must not start the handshake there
+  assign apply_want = apply_pending_q & hresetn_sync;
 
   btr_handshake_send u_cfg_send (
     .clk     (hclk),
@@ -229,15 +253,11 @@ module btr_ahb_regs
     .open    (cfg_open)
   );
 
-  assign apply_pending_next = (write_ctrl & hwdata[0]) | (apply_pending_q & ~cfg_start);
+  assign apply_pending_next = (write_ctrl & hwdata[0]) | (apply_pending_q & ~cfg_start & hresetn_sync);
   assign apply_active_next = cfg_start ? apply_want : (apply_active_q & cfg_open);
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      apply_pending_q <= 1'b0;
-    end else begin
-      apply_pending_q <= apply_pending_next;
-    end
+    apply_pending_q <= apply_pending_next;
   end
 
   // Kept through an hclk reset alone, like the handshake it reports on
@@ -276,15 +296,11 @@ module btr_ahb_regs
     .open    (snapshot_open)
   );
 
-  assign snapshot_pending_next = (write_ctrl & hwdata[1]) | (snapshot_pending_q & ~snapshot_start);
+  assign snapshot_pending_next = (write_ctrl & hwdata[1]) | (snapshot_pending_q & ~snapshot_start & hresetn_sync);
   assign snapshot_busy_next = snapshot_pending_next | snapshot_open | snapshot_start;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      snapshot_pending_q <= 1'b0;
-    end else begin
-      snapshot_pending_q <= snapshot_pending_next;
-    end
+    snapshot_pending_q <= snapshot_pending_next;
   end
 
   // Read data, taken at the end of the address phase
@@ -320,7 +336,8 @@ module btr_ahb_regs
   end
 
   // Snapshot words cross from the core only while no snapshot is requested or open, which is also
-  // when CTRL.SNAPSHOT reads 0
+  // when CTRL.SNAPSHOT reads 0. The core resets only its valid flag, so a core reset reaches the read
+  // data as this synchronized flag and never as a change of the words.
   assign status_index = index;
   assign snapshot_selected = (index >= INDEX_SNAPSHOT_FIRST) & (index <= INDEX_SNAPSHOT_LAST);
 
@@ -328,7 +345,7 @@ module btr_ahb_regs
     rdata_next = '0;
     if (access_ok & ~hwrite) begin
       if (snapshot_selected) begin
-        if (!snapshot_busy_next) begin
+        if (!snapshot_busy_next & snapshot_valid_sync) begin
           rdata_next = status_rdata;
         end
       end else begin

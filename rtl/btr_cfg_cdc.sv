@@ -3,6 +3,8 @@
 // strobe, except the first capture after a core reset, which is used at once and makes cfg_valid
 // rise. Event pulses feed saturating counters, and a snapshot request copies them, the noise floors
 // and the last blind-decoder round into a held snapshot that the register file reads by word index.
+// The held words change only at a capture. A core reset clears only snapshot_valid, which the
+// register file synchronizes and reads as 0 until the next capture.
 module btr_cfg_cdc
   import lundy_pkg::*;
 (
@@ -25,6 +27,7 @@ module btr_cfg_cdc
   output logic        snapshot_ack,
   input  logic [5:0]  status_index,
   output logic [31:0] status_rdata,
+  output logic        snapshot_valid,
 
   // Events and measurements
   input  logic [3:0]  ev_start,
@@ -155,19 +158,26 @@ module btr_cfg_cdc
     .ack     (snapshot_ack)
   );
 
+  logic                      snapshot_valid_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot_count_q <= '0;
-      snapshot_noise_q <= '0;
-      snapshot_cycles_q <= '0;
-      snapshot_candidates_q <= '0;
-    end else if (snapshot_capture) begin
+    if (snapshot_capture) begin
       snapshot_count_q <= count_q;
       snapshot_noise_q <= noise_floor;
       snapshot_cycles_q <= round_cycles_q;
       snapshot_candidates_q <= round_candidates_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_valid_q <= 1'b0;
+    end else if (snapshot_capture) begin
+      snapshot_valid_q <= 1'b1;
+    end
+  end
+
+  assign snapshot_valid = snapshot_valid_q;
 
   // Snapshot words by register index, 0x040 to 0x098
   always_comb begin

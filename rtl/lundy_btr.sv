@@ -134,6 +134,7 @@ module lundy_btr
   cfg_t        held_cfg;
   logic [31:0] status_rdata;
   logic [5:0]  status_index;
+  logic        snapshot_valid;
 
   btr_ahb_regs u_ahb_regs (
     .hclk           (bus_clk),
@@ -162,7 +163,8 @@ module lundy_btr
     .snapshot_req   (snapshot_req),
     .snapshot_ack   (snapshot_ack),
     .status_index   (status_index),
-    .status_rdata   (status_rdata)
+    .status_rdata   (status_rdata),
+    .snapshot_valid (snapshot_valid)
   );
 
   btr_cfg_cdc u_cfg_cdc (
@@ -181,6 +183,7 @@ module lundy_btr
     .snapshot_ack     (snapshot_ack),
     .status_index     (status_index),
     .status_rdata     (status_rdata),
+    .snapshot_valid   (snapshot_valid),
     .ev_start         (ev_start),
     .ev_end           (ev_end),
     .ev_abort         (ev_abort),

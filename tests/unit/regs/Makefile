@@ -34,7 +34,7 @@ all: $(BUILD)/Vregs_tb
 
 $(BUILD)/Vregs_tb: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique --x-assign unique --x-initial-edge \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique --x-initial-edge \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module regs_tb -Mdir $(BUILD)/obj -o ../Vregs_tb $(SOURCES)
 
 clean:

@@ -86,6 +86,7 @@ module regs_tb;
   logic        snapshot_ack;
   logic [5:0]  status_index;
   logic [31:0] status_rdata;
+  logic        snapshot_valid;
   logic [3:0]  ev_start;
   logic [3:0]  ev_end;
   logic [3:0]  ev_abort;
@@ -124,7 +125,8 @@ module regs_tb;
     .snapshot_req (snapshot_req),
     .snapshot_ack (snapshot_ack),
     .status_index (status_index),
-    .status_rdata (status_rdata)
+    .status_rdata (status_rdata),
+    .snapshot_valid (snapshot_valid)
   );
 
   btr_cfg_cdc u_cdc (
@@ -143,6 +145,7 @@ module regs_tb;
     .snapshot_ack     (snapshot_ack),
     .status_index     (status_index),
     .status_rdata     (status_rdata),
+    .snapshot_valid   (snapshot_valid),
     .ev_start         (ev_start),
     .ev_end           (ev_end),
     .ev_abort         (ev_abort),
@@ -247,6 +250,25 @@ module regs_tb;
     if (open_last === 1'b1 && held_cfg !== held_last) begin
       fail("held copy changed while the handshake was open");
     end
+  end
+
+  localparam int COUNTERS_SEEN = 18 * 16 + 64 + 16 + 8;
+
+  function automatic logic [COUNTERS_SEEN-1:0] snapshot_words();
+    return {u_cdc.snapshot_count_q, u_cdc.snapshot_noise_q, u_cdc.snapshot_cycles_q, u_cdc.snapshot_candidates_q};
+  endfunction
+
+  // The held snapshot must change only while a snapshot request is open, never under a read
+  logic [COUNTERS_SEEN-1:0] snapshot_last;
+  bit                       snapshot_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    #0.1;
+    if (snapshot_seen && snapshot_words() !== snapshot_last && snapshot_req !== 1'b1) begin
+      fail("held snapshot changed with no snapshot request open");
+    end
+    snapshot_last = snapshot_words();
+    snapshot_seen = 1'b1;
   end
 
   // hreadyout is high from the first edge with hresetn low
@@ -892,6 +914,82 @@ module regs_tb;
     end
     config_a = cfg;
 
+    // hresetn falls 20 ps before an hclk edge around a CTRL.APPLY whose data phase ends at edge W. The
+    // registers behind the bus flops must run on for two edges after the first edge with hresetn low,
+    // so the APPLY starts at W + 1 with the whole staging copy, and a write whose address phase saw the
+    // reset has no effect.
+    for (int offset = -1; offset <= 2; offset++) begin
+      realtime edge_w;
+      realtime edge_fall;
+      realtime held_change;
+      realtime req_rise;
+      cfg_t    staging_before;
+      test_name = $sformatf("hreset_fall_before_w%s%0d", offset < 0 ? "" : "+", offset);
+      config_b = random_cfg();
+      write_staging(config_b);
+      wait_quiet(test_name);
+      captures.delete();
+      held_change = 0;
+      req_rise = 0;
+      fork
+        reg_write(ADDR_CTRL, 32'd1);
+        begin
+          // Address phase driven after a falling edge, sampled at W - 1
+          wait (hsel === 1'b1 && htrans === 2'b10 && haddr === ADDR_CTRL && hwrite === 1'b1);
+          edge_w = $realtime + 1.25 + 2.5;
+          edge_fall = edge_w + 2.5 * offset;
+          #(edge_fall - $realtime - 0.02);
+          hresetn = 1'b0;
+          staging_before = u_regs.staging_q;
+
+          // Staging holds through the first two edges with hresetn low and is reset at the third
+          repeat (2) begin
+            @(posedge hclk);
+            #0.1;
+            if (u_regs.staging_q !== staging_before) begin
+              fail("staging changed within two edges of the first edge with hresetn low");
+            end
+          end
+          @(posedge hclk);
+          #0.1;
+          if (u_regs.staging_q !== CFG_RESET) begin
+            fail("staging not reset at the third edge with hresetn low");
+          end
+        end
+        begin
+          cfg_t held_start;
+          held_start = held_cfg;
+          repeat (8) begin
+            @(posedge hclk);
+            #0.1;
+            if (held_change == 0 && held_cfg !== held_start) held_change = $realtime - 0.1;
+            if (req_rise == 0 && cfg_req === 1'b1) req_rise = $realtime - 0.1;
+          end
+        end
+      join
+      @(negedge hclk);
+      hresetn = 1'b1;
+      wait_quiet(test_name);
+      if (offset < 0) begin
+        expected_list = {};
+        if (req_rise != 0) fail("a write whose address phase saw the reset opened a handshake");
+      end else begin
+        expected_list = {config_b};
+        if (req_rise != edge_w + 2.5 || held_change != edge_w + 2.5) begin
+          fail($sformatf("request at %0.3f ns and held copy at %0.3f ns, expected both at W + 1 = %0.3f ns",
+                         req_rise, held_change, edge_w + 2.5));
+        end
+      end
+      expect_captures(expected_list, test_name);
+      check_staging(CFG_RESET, test_name);
+      if (offset >= 0) begin
+        pulse_sf_start();
+        core_cycles(2);
+        expect_cfg(config_b, test_name);
+        config_a = config_b;
+      end
+    end
+
     // Core reset alone: the held copy is captured again and used at once
     test_name = "core_reset_need_config";
     valid_rises.delete();
@@ -1098,6 +1196,52 @@ module regs_tb;
     captures.delete();
     clear_expected();
     check_snapshot(64'd0, 32'd0, test_name);
+    take_snapshot(test_name);
+    check_snapshot(~noise, 32'd0, test_name);
+
+    // Core reset alone under back-to-back snapshot reads: each read returns the old word or 0, and 0
+    // from the fourth hclk edge after the core's first reset edge until the next snapshot
+    test_name = "core_reset_under_read";
+    event_cycle(18'h20000);
+    event_cycle(18'h20000);
+    take_snapshot(test_name);
+    expect_read(ADDR_DECODES, 32'd2, test_name);
+    begin
+      realtime reset_edge;
+      realtime address_edge;
+      bit      in_reset;
+      reset_edge = 0;
+      in_reset = 1'b1;
+      fork
+        begin
+          @(negedge core_clk);
+          core_rst_n_port = 1'b0;
+          @(negedge rst_n);
+          @(posedge core_clk);
+          reset_edge = $realtime;
+          core_cycles(12);
+          core_rst_n_port = 1'b1;
+          @(posedge rst_n);
+          in_reset = 1'b0;
+        end
+        while (in_reset) begin
+          @(negedge hclk);
+          address_edge = $realtime + 3.75;
+          reg_read(ADDR_DECODES, data);
+          if (data !== 32'd2 && data !== 32'd0) begin
+            fail($sformatf("DECODES read 0x%08h across a core reset", data));
+          end
+          if (reset_edge != 0 && address_edge > reset_edge + 3.5 * 2.5 && data !== 32'd0) begin
+            fail($sformatf("DECODES read 0x%08h with its address phase %0.3f ns after the core's reset edge",
+                           data, address_edge - reset_edge));
+          end
+        end
+      join
+    end
+    wait_quiet(test_name);
+    captures.delete();
+    expect_read(ADDR_DECODES, 32'd0, test_name);
+    clear_expected();
     take_snapshot(test_name);
     check_snapshot(~noise, 32'd0, test_name);
 
