@@ -814,8 +814,9 @@ still being reset at the end of its data phase.
 
 STATUS.PLL_LOCK comes through a two-stage synchronizer that the hclk reset
 clears, so the first two reads after the release return 0 in that field, as its
-field text gives. They still complete with zero wait states and OKAY. CORE_RUNNING, CONFIG_VALID and HANDSHAKE_OPEN follow the core side through
-an hclk reset alone, so they are valid from the first cycle.
+field text gives. They still complete with zero wait states and OKAY.
+CORE_RUNNING, CONFIG_VALID and HANDSHAKE_OPEN follow the core side through an
+hclk reset alone, so they are valid from the first cycle.
 
 After the core leaves reset, ``rd_req_ready`` rises at the first edge with the
 core out of reset, and a request accepted then gets ``rd_rsp_error``, since no
