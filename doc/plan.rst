@@ -195,9 +195,15 @@ The M6 load over the ring is the other limit. The ring block is about 178 um
 high (two rows and the spine), which gives about 2,780 M6 tracks. At any cut
 across the ring the column outputs take 4 x 128 = 512 wires, counting the westward
 returns to the read port and the eastward ones to the demapper, and the ingress
-write bus adds about 150. That is about a quarter of the tracks before the M6
-power straps, which is why each column muxes its banks before the return rather
-than sending 16 unmuxed buses.
+write buses add about 250. That is a little over a quarter of the tracks before
+the M6 power straps, which is why each column muxes its banks before the return
+rather than sending 16 unmuxed buses. There are two write buses because a beat
+brings 134 bits and one 128-bit word can be written per bus and cycle. The even
+and odd banks each have their own address and low 96 data bits, and share the
+high 32. An exponent word always goes to the parity that the beat of that cycle
+does not use. Word j with j even is written with beat 16j + 15 (or beat 299),
+which lies in an odd bank, and word j with j odd with beat 16j + 16, which lies
+in bank 0 of the carrier.
 
 
 Soft buffers and survivor memories

@@ -36,6 +36,8 @@ module btr_ingress
   output logic [191:0] ing_raw,
   output logic         claim_valid,
   output logic [1:0]   claim_carrier,
+  output logic [3:0]   claim_subframe,
+  output logic [3:0]   claim_symbol,
   output logic         sf_start,
   output logic [3:0]   sf_num,
   output logic [3:0]   burst_error
@@ -144,7 +146,7 @@ module btr_ingress
   assign accept = port_valid && port_ready;
   assign carrier = port_carrier;
   // A copy of the carrier enables, loaded in the same cycle as the configuration register, so that
-  // it can sit beside the claim logic: the claim feeds the ring's write-ready path in the same cycle.
+  // it can sit beside the claim logic: the claim feeds the ring's slot lookup in the same cycle.
   logic [3:0] enables;
 
   always_ff @(posedge clk) begin
@@ -211,6 +213,8 @@ module btr_ingress
   // Claim one cycle after the port cycle
   assign claim_valid = accept && port_first && start_ok;
   assign claim_carrier = carrier;
+  assign claim_subframe = beat_subframe;
+  assign claim_symbol = port_symbol;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

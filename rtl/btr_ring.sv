@@ -1,8 +1,9 @@
 // Symbol ring: 16 banks, four per carrier, holding the last three symbols of every carrier.
-// Ingress beats are written with priority over the read port and the demapper, which reach the
-// banks through in-order issue queues and share one output register per column. A read takes the path request register, transport (queue
-// head), SRAM address register, SRAM read, bank output register with column mux, return transport
-// and response register, so data leaves six edges after acceptance when its bank is free.
+// Ingress beats and exponent words are written with priority over the read port and the demapper,
+// which reach the banks through in-order issue queues and share one output register per column.
+// A read takes the path request register, transport (queue head), SRAM address register, SRAM
+// read, bank output register with column mux, return transport and response register, so data
+// leaves six edges after acceptance when its bank is free.
 module btr_ring
   import lundy_pkg::*;
 (
@@ -25,6 +26,8 @@ module btr_ring
   input  logic [5:0]   ing_exp,
   input  logic         claim_valid,
   input  logic [1:0]   claim_carrier,
+  input  logic [3:0]   claim_subframe,
+  input  logic [3:0]   claim_symbol,
 
   // Read port
   input  logic         rd_req_valid,
@@ -55,10 +58,10 @@ module btr_ring
   output logic [3:0]   slot_done_symbol
 );
 
-  logic         write_valid;
-  logic [3:0]   write_bank;
-  logic [7:0]   write_address;
-  logic [127:0] write_data;
+  logic [1:0]        write_valid;
+  logic [1:0][3:0]   write_bank;
+  logic [1:0][7:0]   write_address;
+  logic [1:0][127:0] write_data;
   logic         first_valid;
   logic [1:0]   first_carrier;
   logic [1:0]   first_slot;
@@ -69,19 +72,19 @@ module btr_ring
 
   logic [CARRIERS-1:0][RING_SLOTS-1:0]       slot_readable;
   logic [CARRIERS-1:0][RING_SLOTS-1:0][7:0]  slot_tag;
+  logic [CARRIERS-1:0][RING_SLOTS-1:0]       read_busy;
+  logic [CARRIERS-1:0][RING_SLOTS-1:0]       demap_busy;
 
   logic       read_head_valid;
   logic       read_head_error;
   logic [3:0] read_head_bank;
   logic [7:0] read_head_address;
   logic       read_grant;
-  logic       read_drain;
   logic       demap_head_valid;
   logic       demap_head_error;
   logic [3:0] demap_head_bank;
   logic [7:0] demap_head_address;
   logic       demap_grant;
-  logic       demap_drain;
 
   logic [RING_BANKS-1:0]             bank_access;
   logic [RING_BANKS-1:0]             bank_write;
@@ -111,8 +114,7 @@ module btr_ring
     .beat_write             (ing_write),
     .beat_data              (ing_data),
     .beat_exponent          (ing_exp),
-    .claim_valid            (claim_valid),
-    .drain_pending          (read_drain || demap_drain),
+    .read_busy              (read_busy | demap_busy),
     .write_valid            (write_valid),
     .write_bank             (write_bank),
     .write_address          (write_address),
@@ -132,6 +134,7 @@ module btr_ring
     .rst_n              (rst_n),
     .claim_valid        (claim_valid),
     .claim_carrier      (claim_carrier),
+    .claim_tag          ({claim_subframe, claim_symbol}),
     .first_valid        (first_valid),
     .first_carrier      (first_carrier),
     .first_slot         (first_slot),
@@ -160,12 +163,14 @@ module btr_ring
     .slot_readable (slot_readable),
     .slot_tag      (slot_tag),
     .claim_valid   (claim_valid),
+    .claim_carrier (claim_carrier),
+    .claim_tag     ({claim_subframe, claim_symbol}),
     .head_valid    (read_head_valid),
     .head_error    (read_head_error),
     .head_bank     (read_head_bank),
     .head_address  (read_head_address),
     .head_grant    (read_grant),
-    .drain_pending (read_drain)
+    .slot_busy     (read_busy)
   );
 
   btr_ring_port u_demap_port (
@@ -180,12 +185,14 @@ module btr_ring
     .slot_readable (slot_readable),
     .slot_tag      (slot_tag),
     .claim_valid   (claim_valid),
+    .claim_carrier (claim_carrier),
+    .claim_tag     ({claim_subframe, claim_symbol}),
     .head_valid    (demap_head_valid),
     .head_error    (demap_head_error),
     .head_bank     (demap_head_bank),
     .head_address  (demap_head_address),
     .head_grant    (demap_grant),
-    .drain_pending (demap_drain)
+    .slot_busy     (demap_busy)
   );
 
   // Bank arbitration
@@ -220,7 +227,7 @@ module btr_ring
     .address     (bank_address[0]),
     .read_owner  (bank_read_owner[0]),
     .demap_owner (bank_demap_owner[0]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[0]),
     .read_valid  (bank_read_valid[0]),
     .demap_valid (bank_demap_valid[0])
@@ -235,7 +242,7 @@ module btr_ring
     .address     (bank_address[1]),
     .read_owner  (bank_read_owner[1]),
     .demap_owner (bank_demap_owner[1]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[1]),
     .read_valid  (bank_read_valid[1]),
     .demap_valid (bank_demap_valid[1])
@@ -250,7 +257,7 @@ module btr_ring
     .address     (bank_address[2]),
     .read_owner  (bank_read_owner[2]),
     .demap_owner (bank_demap_owner[2]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[2]),
     .read_valid  (bank_read_valid[2]),
     .demap_valid (bank_demap_valid[2])
@@ -265,7 +272,7 @@ module btr_ring
     .address     (bank_address[3]),
     .read_owner  (bank_read_owner[3]),
     .demap_owner (bank_demap_owner[3]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[3]),
     .read_valid  (bank_read_valid[3]),
     .demap_valid (bank_demap_valid[3])
@@ -280,7 +287,7 @@ module btr_ring
     .address     (bank_address[4]),
     .read_owner  (bank_read_owner[4]),
     .demap_owner (bank_demap_owner[4]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[4]),
     .read_valid  (bank_read_valid[4]),
     .demap_valid (bank_demap_valid[4])
@@ -295,7 +302,7 @@ module btr_ring
     .address     (bank_address[5]),
     .read_owner  (bank_read_owner[5]),
     .demap_owner (bank_demap_owner[5]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[5]),
     .read_valid  (bank_read_valid[5]),
     .demap_valid (bank_demap_valid[5])
@@ -310,7 +317,7 @@ module btr_ring
     .address     (bank_address[6]),
     .read_owner  (bank_read_owner[6]),
     .demap_owner (bank_demap_owner[6]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[6]),
     .read_valid  (bank_read_valid[6]),
     .demap_valid (bank_demap_valid[6])
@@ -325,7 +332,7 @@ module btr_ring
     .address     (bank_address[7]),
     .read_owner  (bank_read_owner[7]),
     .demap_owner (bank_demap_owner[7]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[7]),
     .read_valid  (bank_read_valid[7]),
     .demap_valid (bank_demap_valid[7])
@@ -340,7 +347,7 @@ module btr_ring
     .address     (bank_address[8]),
     .read_owner  (bank_read_owner[8]),
     .demap_owner (bank_demap_owner[8]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[8]),
     .read_valid  (bank_read_valid[8]),
     .demap_valid (bank_demap_valid[8])
@@ -355,7 +362,7 @@ module btr_ring
     .address     (bank_address[9]),
     .read_owner  (bank_read_owner[9]),
     .demap_owner (bank_demap_owner[9]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[9]),
     .read_valid  (bank_read_valid[9]),
     .demap_valid (bank_demap_valid[9])
@@ -370,7 +377,7 @@ module btr_ring
     .address     (bank_address[10]),
     .read_owner  (bank_read_owner[10]),
     .demap_owner (bank_demap_owner[10]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[10]),
     .read_valid  (bank_read_valid[10]),
     .demap_valid (bank_demap_valid[10])
@@ -385,7 +392,7 @@ module btr_ring
     .address     (bank_address[11]),
     .read_owner  (bank_read_owner[11]),
     .demap_owner (bank_demap_owner[11]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[11]),
     .read_valid  (bank_read_valid[11]),
     .demap_valid (bank_demap_valid[11])
@@ -400,7 +407,7 @@ module btr_ring
     .address     (bank_address[12]),
     .read_owner  (bank_read_owner[12]),
     .demap_owner (bank_demap_owner[12]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[12]),
     .read_valid  (bank_read_valid[12]),
     .demap_valid (bank_demap_valid[12])
@@ -415,7 +422,7 @@ module btr_ring
     .address     (bank_address[13]),
     .read_owner  (bank_read_owner[13]),
     .demap_owner (bank_demap_owner[13]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[13]),
     .read_valid  (bank_read_valid[13]),
     .demap_valid (bank_demap_valid[13])
@@ -430,7 +437,7 @@ module btr_ring
     .address     (bank_address[14]),
     .read_owner  (bank_read_owner[14]),
     .demap_owner (bank_demap_owner[14]),
-    .write_data  (write_data),
+    .write_data  (write_data[0]),
     .read_data   (bank_read_data[14]),
     .read_valid  (bank_read_valid[14]),
     .demap_valid (bank_demap_valid[14])
@@ -445,7 +452,7 @@ module btr_ring
     .address     (bank_address[15]),
     .read_owner  (bank_read_owner[15]),
     .demap_owner (bank_demap_owner[15]),
-    .write_data  (write_data),
+    .write_data  (write_data[1]),
     .read_data   (bank_read_data[15]),
     .read_valid  (bank_read_valid[15]),
     .demap_valid (bank_demap_valid[15])

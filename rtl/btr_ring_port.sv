@@ -1,9 +1,10 @@
 // Ring read port front end: request register, slot lookup and the issue queue.
 // The lookup runs in the cycle after acceptance, against the slot table with any claim of that
-// cycle already applied, so a request accepted in the port cycle of a reusing re_first misses.
-// Looked-up requests wait in a short queue for their bank, whose head register drives the bank
-// arbitration. Ingress holds the first write of a claimed slot until the requests queued at the
-// claim have left, so every read looked up before the claim gets the old data.
+// cycle already applied, so a request accepted in the port cycle of a reusing re_first misses, and
+// so does one with the claim's own tag. Looked-up requests wait in a short queue for their bank,
+// whose head register drives the bank arbitration. The port reports the slots that its queued
+// reads use, and ingress holds the first write of a claimed slot until none is left, so every read
+// looked up before the claim gets the old data.
 module btr_ring_port
   import lundy_pkg::*;
 #(
@@ -24,6 +25,8 @@ module btr_ring_port
   input  logic [CARRIERS-1:0][RING_SLOTS-1:0]       slot_readable,
   input  logic [CARRIERS-1:0][RING_SLOTS-1:0][7:0]  slot_tag,
   input  logic                                  claim_valid,
+  input  logic [1:0]                            claim_carrier,
+  input  logic [7:0]                            claim_tag,
 
   // Queue head
   output logic                                  head_valid,
@@ -31,7 +34,7 @@ module btr_ring_port
   output logic [3:0]                            head_bank,
   output logic [7:0]                            head_address,
   input  logic                                  head_grant,
-  output logic                                  drain_pending
+  output logic [CARRIERS-1:0][RING_SLOTS-1:0]   slot_busy
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -44,7 +47,9 @@ module btr_ring_port
   logic [8:0] request_word;
 
   logic [RING_SLOTS-1:0] hit;
+  logic                  claim_match;
   logic                  lookup_error;
+  logic [1:0]            lookup_slot;
   logic [7:0]            lookup_address;
   logic [6:0]            word_row;
 
@@ -52,16 +57,17 @@ module btr_ring_port
   logic                  from_queue;
   logic                  bypass;
   logic                  push;
+  logic [1:0]            head_slot;
+  logic [DEPTH-1:0]      entry_held;
   logic [DEPTH-1:0]      entry_error;
+  logic [DEPTH-1:0][1:0] entry_slot;
   logic [DEPTH-1:0][3:0] entry_bank;
   logic [DEPTH-1:0][7:0] entry_address;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0]   queue_count;
   logic [POINTER_BITS:0]   queue_next;
-  logic [POINTER_BITS+1:0] occupancy;
   logic [POINTER_BITS+1:0] occupancy_next;
-  logic [POINTER_BITS+1:0] drain_count;
   logic                    take;
 
   // Request register
@@ -97,15 +103,22 @@ module btr_ring_port
   // Word w of slot s sits at row 80s + w/4 of bank w mod 4, exponent words included
   always_comb begin
     if (hit[0]) begin
+      lookup_slot = 2'd0;
       lookup_address = {1'b0, word_row};
     end else if (hit[1]) begin
+      lookup_slot = 2'd1;
       lookup_address = {1'b0, word_row} + 8'(SLOT_WORDS);
     end else begin
+      lookup_slot = 2'd2;
       lookup_address = {1'b0, word_row} + 8'(2 * SLOT_WORDS);
     end
   end
 
-  assign lookup_error = !(|hit) || request_word >= 9'(READ_WORDS);
+  // A claim retires every slot of the carrier that holds its tag
+  assign claim_match = claim_valid && claim_carrier == request_carrier
+                    && claim_tag == {request_subframe, request_symbol};
+
+  assign lookup_error = !(|hit) || request_word >= 9'(READ_WORDS) || claim_match;
 
   // Head register, loaded from the queue or straight from the lookup
   assign head_load = !head_valid || head_grant;
@@ -124,10 +137,12 @@ module btr_ring_port
   always_ff @(posedge clk) begin
     if (from_queue) begin
       head_error <= entry_error[read_pointer];
+      head_slot <= entry_slot[read_pointer];
       head_bank <= entry_bank[read_pointer];
       head_address <= entry_address[read_pointer];
     end else if (bypass) begin
       head_error <= lookup_error;
+      head_slot <= lookup_slot;
       head_bank <= {request_carrier, request_word[1:0]};
       head_address <= lookup_address;
     end
@@ -155,25 +170,34 @@ module btr_ring_port
   always_ff @(posedge clk) begin
     if (push) begin
       entry_error[write_pointer] <= lookup_error;
+      entry_slot[write_pointer] <= lookup_slot;
       entry_bank[write_pointer] <= {request_carrier, request_word[1:0]};
       entry_address[write_pointer] <= lookup_address;
     end
   end
 
-  // Requests queued at a claim leave first, so a count of them is enough
-  assign occupancy = (POINTER_BITS + 2)'(head_valid) + (POINTER_BITS + 2)'(queue_count);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_count <= '0;
-    end else if (claim_valid) begin
-      drain_count <= occupancy - (POINTER_BITS + 2)'(head_valid && head_grant);
-    end else if (head_grant && drain_count != '0) begin
-      drain_count <= drain_count - (POINTER_BITS + 2)'(1);
+  // Slots read by the head and the queue
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_held[entry] = !entry_error[entry]
+                       && (POINTER_BITS'(entry) - read_pointer < queue_count[POINTER_BITS-1:0]
+                           || queue_count[POINTER_BITS]);
     end
   end
 
-  assign drain_pending = drain_count != '0;
+  always_comb begin
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      for (int slot = 0; slot < RING_SLOTS; slot++) begin
+        slot_busy[carrier][slot] = head_valid && !head_error
+                                && head_bank[3:2] == 2'(carrier) && head_slot == 2'(slot);
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (entry_held[entry] && entry_bank[entry][3:2] == 2'(carrier) && entry_slot[entry] == 2'(slot)) begin
+            slot_busy[carrier][slot] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   // Ready leaves room for the request register and one more acceptance
   assign occupancy_next = (POINTER_BITS + 2)'(head_load ? (queue_count != '0 || request_valid) : 1'b1)

@@ -212,6 +212,8 @@ module lundy_btr
   logic [191:0] ing_raw;
   logic         claim_valid;
   logic [1:0]   claim_carrier;
+  logic [3:0]   claim_subframe;
+  logic [3:0]   claim_symbol;
 
   btr_ingress u_ingress (
     .clk            (core_clk),
@@ -244,6 +246,8 @@ module lundy_btr
     .ing_raw        (ing_raw),
     .claim_valid    (claim_valid),
     .claim_carrier  (claim_carrier),
+    .claim_subframe (claim_subframe),
+    .claim_symbol   (claim_symbol),
     .sf_start       (sf_start),
     .sf_num         (sf_num),
     .burst_error    (ev_burst_error)
@@ -282,6 +286,8 @@ module lundy_btr
     .ing_exp            (ing_exp),
     .claim_valid        (claim_valid),
     .claim_carrier      (claim_carrier),
+    .claim_subframe     (claim_subframe),
+    .claim_symbol       (claim_symbol),
     .rd_req_valid       (rd_req_valid),
     .rd_req_ready       (rd_req_ready),
     .rd_req_carrier     (rd_req_carrier),

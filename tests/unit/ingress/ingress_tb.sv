@@ -41,6 +41,8 @@ module ingress_tb;
   logic [191:0] ing_raw;
   logic claim_valid;
   logic [1:0] claim_carrier;
+  logic [3:0] claim_subframe;
+  logic [3:0] claim_symbol;
   logic sf_start;
   logic [3:0] sf_num;
   logic [3:0] burst_error;
@@ -67,6 +69,7 @@ module ingress_tb;
   logic [1:0] expect_claim_carrier;
   logic expect_strobe;
   logic [3:0] expect_strobe_num;
+  logic [7:0] claim_tags [4][$];
 
   task automatic fail(string text);
     failures++;
@@ -91,6 +94,14 @@ module ingress_tb;
     end
     if (ing_write && {ing_exp, ing_data, ing_raw} !== want[325:0]) begin
       fail($sformatf("transfer %0d data differs from the model", transfer));
+    end
+    // Every claim meets one first transfer, which carries the claim's tag
+    if (ing_first) begin
+      if (claim_tags[ing_carrier].size() == 0) begin
+        fail($sformatf("transfer %0d is a first transfer without a claim", transfer));
+      end else if (claim_tags[ing_carrier].pop_front() !== {ing_subframe, ing_symbol}) begin
+        fail($sformatf("transfer %0d tag %h/%h differs from its claim's", transfer, ing_subframe, ing_symbol));
+      end
     end
     transfer++;
   endtask
@@ -147,6 +158,7 @@ module ingress_tb;
     end
     if (claim_valid) begin
       claims++;
+      claim_tags[claim_carrier].push_back({claim_subframe, claim_symbol});
     end
     if (sf_start !== expect_strobe || (expect_strobe && sf_num !== expect_strobe_num)) begin
       fail("registered strobe");

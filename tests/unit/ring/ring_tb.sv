@@ -1,7 +1,10 @@
 // Unit testbench of btr_ring
 `timescale 1ns/1ps
 
+int burst_count = 0;
+
 class Burst;
+  int           order;
   int           carrier;
   int           slot;
   logic [3:0]   subframe;
@@ -11,6 +14,7 @@ class Burst;
   logic [5:0]   exponent [300];
 
   function new(int carrier_in, int subframe_in, int symbol_in, int abort_in);
+    order = burst_count++;
     carrier = carrier_in;
     subframe = 4'(subframe_in);
     symbol = 4'(symbol_in);
@@ -79,6 +83,8 @@ module ring_tb;
   logic [5:0]   ing_exp = '0;
   logic         claim_valid = 1'b0;
   logic [1:0]   claim_carrier = '0;
+  logic [3:0]   claim_subframe = '0;
+  logic [3:0]   claim_symbol = '0;
 
   logic         req_valid [2];
   logic         req_ready [2];
@@ -113,6 +119,8 @@ module ring_tb;
     .ing_exp            (ing_exp),
     .claim_valid        (claim_valid),
     .claim_carrier      (claim_carrier),
+    .claim_subframe     (claim_subframe),
+    .claim_symbol       (claim_symbol),
     .rd_req_valid       (req_valid[0]),
     .rd_req_ready       (req_ready[0]),
     .rd_req_carrier     (req_carrier[0]),
@@ -145,6 +153,7 @@ module ring_tb;
   int       read_gap [2] = '{0, 0};
   bit       count_stalls = 0;
   int       stalls = 0;
+  Burst     claim_burst;
 
   item_t    items [$];
   item_t    staging [4][$];
@@ -200,6 +209,9 @@ module ring_tb;
     claimed = -1;
     if (claim_valid && int'(claim_carrier) == request.carrier) begin
       claimed = (claim_pointer[request.carrier] + 1) % 3;
+      if (int'(claim_subframe) == request.subframe && int'(claim_symbol) == request.symbol) begin
+        return result;
+      end
     end
     for (int slot = 0; slot < 3; slot++) begin
       if (result.error && slot_valid[request.carrier][slot] && slot != claimed
@@ -224,9 +236,23 @@ module ring_tb;
         end
       end
 
+      // A claim retires the slots holding its tag, and any good burst with that tag still arriving
       if (claim_valid) begin
         claim_pointer[claim_carrier] = (claim_pointer[claim_carrier] + 1) % 3;
         slot_valid[claim_carrier][claim_pointer[claim_carrier]] = 0;
+        for (int slot = 0; slot < 3; slot++) begin
+          if (slot_burst[claim_carrier][slot] != null && slot_burst[claim_carrier][slot].subframe == claim_subframe
+              && slot_burst[claim_carrier][slot].symbol == claim_symbol) begin
+            slot_valid[claim_carrier][slot] = 0;
+          end
+        end
+        for (int index = good_bursts[claim_carrier].size() - 1; index >= 0; index--) begin
+          if (good_bursts[claim_carrier][index].order < claim_burst.order
+              && good_bursts[claim_carrier][index].subframe == claim_subframe
+              && good_bursts[claim_carrier][index].symbol == claim_symbol) begin
+            good_bursts[claim_carrier].delete(index);
+          end
+        end
       end
 
       if (slot_done_valid) begin
@@ -295,7 +321,10 @@ module ring_tb;
       ing_valid = 1'b0;
       if (items.size() > 0 && items[0].claim) begin
         claim_valid = 1'b1;
+        claim_burst = items[0].burst;
         claim_carrier = 2'(items[0].burst.carrier);
+        claim_subframe = items[0].burst.subframe;
+        claim_symbol = items[0].burst.symbol;
         void'(items.pop_front());
       end
       if (items.size() > 0 && !items[0].claim && !(claim_valid && claim_lead > 0)
@@ -689,6 +718,9 @@ module ring_tb;
     wait_ingress();
     count_stalls = 0;
     $display("streaming: %0d ing_ready stalls over 600 beats", stalls);
+    if (stalls != 0) begin
+      fail("ing_ready fell while one carrier streamed");
+    end
     read_all(0, 3, 9, 0);
     read_all(1, 3, 9, 1);
     wait_reads();
@@ -758,6 +790,124 @@ module ring_tb;
     check_done("contention", start_errors);
   endtask
 
+  // A burst claimed with the tag of a readable slot: the older copy goes at the claim
+  task automatic test_same_tag_readable();
+    int start_errors;
+    int errors_before;
+    start_errors = errors;
+    reset_dut();
+    send(0, 4, 0);
+    send(0, 4, 6);
+    wait_ingress();
+    read_all(0, 0, 4, 6);
+    wait_reads();
+    errors_before = error_responses[0];
+    send(0, 4, 6);
+    while (items.size() > 150) begin
+      @(negedge clk);
+    end
+    for (int word = 0; word < 20; word++) begin
+      requests[0].push_back('{0, 4, 6, word});
+      requests[1].push_back('{0, 4, 6, 300 + word % 19});
+    end
+    wait_reads();
+    if (error_responses[0] - errors_before != 20) begin
+      fail($sformatf("%0d of 20 reads of an arriving copy answered without error", 20 - (error_responses[0] - errors_before)));
+    end
+    wait_ingress();
+    read_all(0, 0, 4, 6);
+    read_all(1, 0, 4, 6);
+    wait_reads();
+    check_done("same tag, older copy readable", start_errors);
+  endtask
+
+  // A burst claimed with the tag of a burst whose last beats are still to come: the older one
+  // never becomes readable
+  task automatic test_same_tag_in_flight();
+    int start_errors;
+    item_t first_items [$];
+    item_t tail [$];
+    start_errors = errors;
+    reset_dut();
+    send(3, 2, 0);
+    wait_ingress();
+    staging[3].delete();
+    burst_items(3, 2, 6, -1);
+    first_items = staging[3];
+    tail.delete();
+    for (int count = 0; count < 3; count++) begin
+      tail.push_front(first_items.pop_back());
+    end
+    items = {items, first_items};
+    staging[3].delete();
+    burst_items(3, 2, 6, -1);
+    items.push_back(staging[3][0]);
+    items = {items, tail};
+    for (int index = 1; index < staging[3].size(); index++) begin
+      items.push_back(staging[3][index]);
+    end
+    while (items.size() > 100) begin
+      @(negedge clk);
+    end
+    for (int word = 0; word < 30; word++) begin
+      requests[word % 2].push_back('{3, 2, 6, 10 * word});
+    end
+    wait_reads();
+    wait_ingress();
+    if (done_events != 2) begin
+      fail($sformatf("%0d slot_done events, expected 2", done_events));
+    end
+    read_all(0, 3, 2, 6);
+    read_all(1, 3, 2, 6);
+    requests[0].push_back('{3, 2, 0, 5});
+    wait_reads();
+    check_done("same tag, older copy still arriving", start_errors);
+  endtask
+
+  // Four carriers back to back with reads of other slots in flight: ingress is never held
+  task automatic test_full_rate();
+    int start_errors;
+    start_errors = errors;
+    reset_dut();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      send(carrier, 5, 0);
+      send(carrier, 5, 1);
+    end
+    wait_ingress();
+    count_stalls = 1;
+    stalls = 0;
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      staging[carrier].delete();
+      burst_items(carrier, 5, 2, -1);
+      burst_items(carrier, 5, 3, -1);
+    end
+    while (staging[0].size() > 0 || staging[1].size() > 0 || staging[2].size() > 0
+           || staging[3].size() > 0) begin
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        if (staging[carrier].size() > 0) begin
+          items.push_back(staging[carrier].pop_front());
+        end
+      end
+    end
+    for (int word = 0; word < 1200; word++) begin
+      requests[0].push_back('{word % 4, 5, 1, word % 319});
+      requests[1].push_back('{3 - word % 4, 5, 0, (7 * word) % 319});
+    end
+    wait_ingress();
+    wait_reads();
+    count_stalls = 0;
+    $display("full rate: %0d ing_ready stalls over 2400 beats", stalls);
+    if (stalls != 0) begin
+      fail("ing_ready fell without a read of the reused slot");
+    end
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      read_all(carrier % 2, carrier, 5, 2);
+      read_all(1 - carrier % 2, carrier, 5, 3);
+    end
+    wait_reads();
+    check_done("full rate", start_errors);
+  endtask
+
   // Watchdog
   initial begin
     #5ms;
@@ -791,6 +941,9 @@ module ring_tb;
     test_overtake();
     test_abort();
     test_streaming();
+    test_same_tag_readable();
+    test_same_tag_in_flight();
+    test_full_rate();
     test_contention(20);
     if (errors == 0) begin
       $display("BENCH PASS");
