@@ -26,6 +26,10 @@ module btr_demap
   input  logic [1:0]   slot_done_carrier,
   input  logic [3:0]   slot_done_subframe,
   input  logic [3:0]   slot_done_symbol,
+  input  logic         claim_valid,
+  input  logic [1:0]   claim_carrier,
+  input  logic [3:0]   claim_subframe,
+  input  logic [3:0]   claim_symbol,
   input  logic         sf_start,
   input  logic [3:0]   sf_num,
   input  logic [3:0]   sb_free,
@@ -89,6 +93,7 @@ module btr_demap
   logic [CARRIERS-1:0][3:0] seen_subframe;
   logic [CARRIERS-1:0][5:0] seen_symbols;
   logic [5:0]               done_symbol;
+  logic [5:0]               claim_bit;
 
   always_comb begin
     done_symbol = '0;
@@ -103,16 +108,41 @@ module btr_demap
     endcase
   end
 
+  always_comb begin
+    claim_bit = '0;
+    case (claim_symbol)
+      4'd0: claim_bit[0] = 1'b1;
+      4'd1: claim_bit[1] = 1'b1;
+      4'd2: claim_bit[2] = 1'b1;
+      4'd7: claim_bit[3] = 1'b1;
+      4'd8: claim_bit[4] = 1'b1;
+      4'd9: claim_bit[5] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // A claim with the tag of a counted symbol retires the ring's older copy, so the symbol
+  // counts again only once the new copy is readable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_subframe <= '0;
       seen_symbols <= '0;
-    end else if (slot_done_valid) begin
-      seen_subframe[slot_done_carrier] <= slot_done_subframe;
-      if (slot_done_subframe == seen_subframe[slot_done_carrier]) begin
-        seen_symbols[slot_done_carrier] <= seen_symbols[slot_done_carrier] | done_symbol;
-      end else begin
-        seen_symbols[slot_done_carrier] <= done_symbol;
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        logic [5:0] symbols;
+        symbols = seen_symbols[c];
+        if (slot_done_valid && slot_done_carrier == 2'(c)) begin
+          seen_subframe[c] <= slot_done_subframe;
+          if (slot_done_subframe == seen_subframe[c]) begin
+            symbols = symbols | done_symbol;
+          end else begin
+            symbols = done_symbol;
+          end
+        end
+        if (claim_valid && claim_carrier == 2'(c) && claim_subframe == seen_subframe[c]) begin
+          symbols = symbols & ~claim_bit;
+        end
+        seen_symbols[c] <= symbols;
       end
     end
   end
