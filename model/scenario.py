@@ -51,6 +51,9 @@ CANDIDATE_EDGES = 170
 BLIND_OVERHEAD = 300
 STAGGER_GAP = 1200
 
+# Fewest hclk edges with ahb_hresetn low
+AHB_RESET_EDGES = 3
+
 # Noise gains searched for the edge of decoding, and draws allowed for a PCFICH boundary case
 EDGE_GAINS = (16, 255)
 PCFICH_ATTEMPTS = 2000
@@ -98,6 +101,7 @@ OP_READ_ONE = 0x14
 OP_BLIND_MEASURE = 0x15
 OP_APPLY_RESET = 0x16
 OP_READ_SPAN = 0x17
+OP_SNAPSHOT_RESET = 0x18
 OP_END = 0xFF
 
 
@@ -997,8 +1001,9 @@ class Run:
             self.core.pending = copy_config(self.held)
 
     def apply_across_reset(self, offset, length, first_access, behind=None):
-        """CTRL.APPLY, then ahb_hresetn alone, low from the offset-th hclk edge after the write's data phase
-        for length edges, and a transfer in the first cycle after the release.
+        """CTRL.APPLY, then ahb_hresetn alone, low from the offset-th hclk edge after the edge W that ends the
+        write's data phase for length edges, and a transfer in the first cycle after the release. An offset of
+        -1 puts the write's address phase at the first edge with the reset low.
 
         first_access: (address, value, mask, write), where a read of CTRL or STATUS takes its value from the
         transfer side. behind: (address, value) of a staging write made after an earlier APPLY has started,
@@ -1014,15 +1019,12 @@ class Run:
             self.ahb_write(*behind)
             side.write_staging(self.staging)
             side.edge()
-            side.edge()
-        if offset == 0:
-            side.edge(reset=True, apply_write=True)
-        else:
-            side.edge(apply_write=True)
-            for _ in range(offset - 1):
-                side.edge()
-        for _ in range(length):
-            side.edge(reset=True)
+        if length < AHB_RESET_EDGES:
+            raise ValueError("ahb_hresetn low for %d edges, at least %d needed" % (length, AHB_RESET_EDGES))
+
+        # Edges from the write's address phase at W - 1 up to the second edge after the release
+        for edge in range(-1, offset + length + 2):
+            side.edge(reset=offset <= edge < offset + length, apply_write=edge == 0)
 
         # What the bench expects: whether the core switches, whose copy it takes, no handshake at all, and
         # CTRL.APPLY at 1 until a handshake opened before the reset closes
@@ -1036,7 +1038,7 @@ class Run:
             value = transfer.status_after_release(1)
         flags = ((1 if switches else 0) | (1 if own else 0) << 1 | (1 if quiet else 0) << 2
                  | (1 if side.open else 0) << 3)
-        self.command(OP_APPLY_RESET, flags << 64 | (mask & MASK32) << 80 | length << 56 | offset << 48
+        self.command(OP_APPLY_RESET, flags << 64 | (mask & MASK32) << 80 | length << 56 | (offset & 0xFF) << 48
                      | (1 if write else 0) << 44 | address << 32 | (value & MASK32))
 
         # The bench returns once STATUS.HANDSHAKE_OPEN has fallen
@@ -1060,6 +1062,22 @@ class Run:
         # Core reset with the stream paused, so the core comes back on the held copy
         self.command(OP_CORE_RESET, 1)
         self.wait_cycles(hold_cycles)
+        self.command(OP_CORE_RESET, 0)
+        self.wait_status(0xE, 0x6)
+        self.counters_zero()
+        self.core.core_reset(self.time, self.held)
+        self.time += hold_cycles + 600
+
+    def snapshot_reads_across_core_reset(self, values, before=12, after=40, hold_cycles=300):
+        """core_rst_n alone while one snapshot word is read at every hclk transfer slot, from before the fall
+        until well after the reset has reached the hclk side. The word reads 0 from then until the next
+        SNAPSHOT."""
+        address = REG_DECODES if values.get(REG_DECODES) else min(a for a, v in values.items() if v)
+        self.phase("snapshot read")
+        self.wait_cycles(4)
+        self.command(OP_SNAPSHOT_RESET, after << 56 | before << 48 | address << 32 | (values[address] & MASK32))
+        self.wait_cycles(hold_cycles)
+        self.ahb_read(address, 0)
         self.command(OP_CORE_RESET, 0)
         self.wait_status(0xE, 0x6)
         self.counters_zero()
@@ -1454,6 +1472,13 @@ the core is in reset, and the core must use its configuration (carrier 3 enabled
 after the release, with no strobe between. The bursts after the release are rejected until
 the next strobe and symbol 0, the floors start again, and new bursts start three subframes
 later.
+
+In the phase "snapshot read", after a SNAPSHOT with the stream paused, DECODES is read at
+every hclk transfer slot from 12 slots before core_rst_n falls alone to 40 slots after.
+Each read must give the captured word up to the fall, then the captured word or 0, and 0
+once its address phase is at the fourth hclk edge after the first core edge in reset or
+later. DECODES and every other snapshot register read 0 after the release until the next
+SNAPSHOT, which must show the counters cleared.
 """, enables=(1, 1, 1, 0))
     rng = run.rng
     run.subframe(0, {})
@@ -1465,6 +1490,8 @@ later.
     run.subframe(4, {})
     run.subframe(5, {})
     run.subframe(6, {c: burst_air(0, 10, 3, payload_with(8 + 2, rng), 8, 0, start=True) for c in range(4)})
+    values = run.snapshot_check()
+    run.snapshot_reads_across_core_reset(values)
     run.snapshot_check()
     return run
 
@@ -1479,20 +1506,22 @@ new RNTI at the next strobe, although staging has returned to its reset values.
 
 After a snapshot and a core reset with the stream paused, ahb_hresetn falls alone between
 an APPLY write and its acknowledge, with the core running. For a write whose data phase
-ends at hclk edge W, the reset falls at W + 0 and W + 1 (the APPLY still starts at W + 1,
-since the registers see the reset two edges late), and at W + 2, 3, 5, 8 and 12 (handshake
-open or closing), for one to eight edges. Every trial asks
-for carriers 0 to 2 to flip their enables and gives carrier 3 a new cell ID and noise
-shift, so a mix of old and new fields shows. The transfer in the first cycle after each
-release is a read or a write. Staging, PLL_CTRL and CTRL.SNAPSHOT must then read their
-reset values, STATUS.PLL_LOCK must read 0 in the first two hclk cycles and 1 from the
-third, STATUS.HANDSHAKE_OPEN must fall within 40 hclk cycles, and CTRL.APPLY must read 1
-only while a handshake opened before the reset is open. A strobe and one symbol-0 burst
-per carrier follow, and a read of each carrier shows the enables in use. A core reset after
-the W + 1 trial must bring the core back on the held copy that this APPLY wrote. In the
-last trial a second APPLY waits behind the first one's open handshake when
-the reset falls at W + 1, and the core reset after it must show the first APPLY's copy.
-Floors and counters are compared at the end.
+ends at hclk edge W, the first edge with the reset low is W - 1 (the write's address phase
+sees the reset, so nothing changes), W and W + 1 (the APPLY still starts at W + 1, since
+the registers see the reset two edges late), and W + 2, 3, 5, 8 and 12 (handshake open or
+closing). The reset stays low for three to eight edges. Every trial asks for carriers 0 to
+2 to flip their enables and gives carrier 3 a new cell ID and noise shift, so a mix of old
+and new fields shows. The transfer in the first cycle after each release is a read or a
+write. Staging, PLL_CTRL and CTRL.SNAPSHOT must then read their reset values,
+STATUS.PLL_LOCK must read 0 in the first two hclk cycles and 1 from the third,
+STATUS.HANDSHAKE_OPEN must fall within 40 hclk cycles, and CTRL.APPLY must read 1 only
+while a handshake opened before the reset is open. A strobe and one symbol-0 burst per
+carrier follow, and a read of each carrier shows the enables in use. A core reset after the
+W - 1 trial must bring the core back on the held copy as it was, and one after the W + 1
+trial on the held copy that this APPLY wrote. In the last trial a second APPLY waits
+behind the first one's open handshake when the reset falls at W + 1 and is discarded, and
+the core reset after it must show the first APPLY's copy. Floors and counters are compared
+at the end.
 """)
     rng = run.rng
     run.subframe(0, {})
@@ -1518,7 +1547,7 @@ Floors and counters are compared at the end.
 
 
 def apply_reset_trials(run, number):
-    """ahb_hresetn alone between an APPLY write and its acknowledge, at eight points of the APPLY."""
+    """ahb_hresetn alone between an APPLY write and its acknowledge, at nine points of the APPLY."""
     rng = run.rng
 
     def cells_for_trial():
@@ -1531,13 +1560,14 @@ def apply_reset_trials(run, number):
         return tuple(1 - active[c] for c in range(3)) + (1,)
 
     trials = [
+        (-1, 4, (REG_CTRL, None, 0x3, False)),
         (0, 4, (REG_CTRL, None, 0x3, False)),
         (1, 4, (REG_TRACK_CFG, 0x0003_1234, MASK32, True)),
-        (2, 1, (REG_STATUS, None, 0x7, False)),
+        (2, 3, (REG_STATUS, None, 0x7, False)),
         (3, 8, (REG_CARRIER_CFG + 8, 0x0001_2155, MASK32, True)),
-        (5, 2, (REG_CTRL, None, 0x3, False)),
+        (5, 3, (REG_CTRL, None, 0x3, False)),
         (8, 3, (REG_DETECT_CFG, 0x0000_0420, MASK32, True)),
-        (12, 1, (REG_STATUS, None, 0x7, False)),
+        (12, 5, (REG_STATUS, None, 0x7, False)),
     ]
     for offset, length, first_access in trials:
         run.configure(noise_shift=rng.randrange(1, 7), cells=cells_for_trial(), enables=flipped())
@@ -1545,8 +1575,8 @@ def apply_reset_trials(run, number):
         run.probe(number % 10)
         number += 1
 
-        # The core comes back on the held copy after a core reset
-        if offset == 1:
+        # The core comes back on the held copy after a core reset, unchanged by the lost write at W - 1
+        if offset in (-1, 1):
             run.quiet_core_reset()
             run.probe(number % 10)
             number += 1

@@ -28,30 +28,34 @@ class TransferSide:
         self.pending = False
         self.open = False
         self.captures = []
-        self.low_edges = 0
+        self.port_low = [False, False]
 
     def write_staging(self, config):
         self.staging = copy.deepcopy(config)
 
     def edge(self, reset=False, apply_write=False):
-        # ahb_hresetn reaches staging and CTRL through two synchronizer stages, so the first two edges
-        # with it low run as usual: a write that ends its data phase there takes effect, and a pending
-        # APPLY can start. From the third such edge the reset wins over a start, and an open handshake
-        # runs on.
-        self.low_edges = self.low_edges + 1 if reset else 0
-        if self.low_edges > 2:
+        """One hclk edge. reset: ahb_hresetn low at this edge. apply_write: a write of CTRL.APPLY ends its data
+        phase here."""
+        # The bus takes ahb_hresetn at once, so a write whose address phase saw it low has no effect
+        write = apply_write and not self.port_low[-1]
+
+        # Staging, CTRL and the handshake start see the port through two synchronizer stages, so they are in
+        # reset at the edges two after those with the port low. The write of the first transfer after the
+        # release wins over that tail.
+        in_reset = self.port_low[-2]
+        self.port_low = [self.port_low[-1], reset]
+        if in_reset:
             self.staging = copy.deepcopy(self.reset_config)
-            self.pending = False
+            self.pending = write
             return
 
         # A start copies staging as it stood before this edge
-        started = self.pending and not self.open
-        if started:
+        if self.pending and not self.open:
             self.held = copy.deepcopy(self.staging)
             self.open = True
             self.pending = False
             self.captures.append(copy.deepcopy(self.held))
-        if apply_write:
+        if write:
             self.pending = True
 
     def close(self):

@@ -26,6 +26,10 @@ module lundy_btr_tb;
   localparam int HANDSHAKE_CLOSE_HCLK = 40;
   localparam int LOCK_SYNC_HCLK = 2;
 
+  // hclk period, and the hclk edge after the first core edge in reset from which a snapshot read returns 0
+  localparam realtime HCLK_PERIOD_NS = 2.5;
+  localparam int SNAPSHOT_CLEAR_HCLK = 4;
+
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h008;
@@ -58,6 +62,7 @@ module lundy_btr_tb;
   localparam int OP_BLIND_MEASURE = 'h15;
   localparam int OP_APPLY_RESET = 'h16;
   localparam int OP_READ_SPAN = 'h17;
+  localparam int OP_SNAPSHOT_RESET = 'h18;
   localparam int OP_END = 'hFF;
 
   // Read expectations
@@ -1245,6 +1250,7 @@ module lundy_btr_tb;
   // AHB master
   bit ahb_overlap;
   realtime ahb_overlap_time;
+  realtime ahb_address_time;
 
   task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] write_data,
                               input logic [2:0] size, input logic [1:0] transfer_kind, input bit release_reset,
@@ -1264,6 +1270,7 @@ module lundy_btr_tb;
     end
 
     // Address phase
+    ahb_address_time = $realtime + HCLK_PERIOD_NS / 2.0;
     ahb_hsel = 1'b1;
     ahb_haddr = address;
     ahb_htrans = transfer_kind;
@@ -1448,7 +1455,8 @@ module lundy_btr_tb;
   endfunction
 
   // CTRL.APPLY, then ahb_hresetn alone from the offset-th hclk edge after the edge that ends the write's data
-  // phase, held low for length edges, and a transfer at the first edge with ahb_hresetn high
+  // phase, held low for length edges, and a transfer at the first edge with ahb_hresetn high. A negative offset
+  // puts the write's address phase inside the reset.
   task automatic apply_across_reset(input logic [127:0] line);
     logic [31:0] value;
     logic [31:0] mask;
@@ -1463,7 +1471,8 @@ module lundy_btr_tb;
     int offset;
     int length;
     int release_edge;
-    offset = int'(line[55:48]);
+    int low_edges;
+    offset = int'($signed(line[55:48]));
     length = int'(line[63:56]);
     address = line[43:32];
     mask = line[111:80];
@@ -1471,14 +1480,28 @@ module lundy_btr_tb;
     apply_fell = 0;
     apply_ones = 0;
 
+    // Reset first, with no transfer in flight, when it must cover the write's address phase
+    low_edges = 0;
+    if (offset < 0) begin
+      @(negedge hclk);
+      ahb_hresetn = 1'b0;
+      staging_enable = '0;
+      repeat (-offset - 1) @(negedge hclk);
+      ahb_overlap = 1;
+      ahb_overlap_time = $realtime;
+      low_edges = -offset;
+    end
+
     // Returns in the data phase, before the edge W that ends it
     ahb_write(REG_CTRL, 32'h1);
     if (line[65]) held_enable = staging_enable;
-    repeat (offset) @(negedge hclk);
+    if (offset >= 0) begin
+      repeat (offset) @(negedge hclk);
+      ahb_hresetn = 1'b0;
+      staging_enable = '0;
+    end
     ahb_overlap = 0;
-    ahb_hresetn = 1'b0;
-    staging_enable = '0;
-    for (int i = 1; i < length; i++) begin
+    for (int i = low_edges + 1; i < length; i++) begin
       @(negedge hclk);
       if (!ahb_hreadyout) fail("ahb_hreadyout low during reset");
     end
@@ -1545,6 +1568,75 @@ module lundy_btr_tb;
       pending_enable = held_enable;
       pending_valid = 1;
     end
+  endtask
+
+  // One snapshot word read at every hclk transfer slot while core_rst_n falls alone
+  task automatic snapshot_reads_across_reset(input logic [127:0] line);
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] value;
+    bit error;
+    realtime fall_time;
+    realtime entry_time;
+    int slots_before;
+    int slots_after;
+    int edge_after;
+    int old_after_fall;
+    int first_zero;
+    int old_after_zero;
+    address = line[43:32];
+    old_word = line[31:0];
+    slots_before = int'(line[55:48]);
+    slots_after = int'(line[71:56]);
+    fall_time = 0.0;
+    entry_time = 0.0;
+    old_after_fall = 0;
+    first_zero = -1;
+    old_after_zero = 0;
+
+    // The core enters reset at the third core edge after core_rst_n falls
+    fork
+      begin
+        repeat (slots_before) @(negedge hclk);
+        assert_core_reset();
+        fall_time = $realtime;
+        repeat (3) @(posedge core_clk_out);
+        entry_time = $realtime;
+      end
+    join_none
+
+    for (int i = 0; i < slots_before + slots_after; i++) begin
+      ahb_transfer(address, 0, '0, 3'd2, 2'b10, 0, value, error);
+      if (error) fail($sformatf("AHB read of %h answered ERROR", address));
+      if (fall_time == 0.0 || ahb_address_time < fall_time) begin
+        if (value != old_word) begin
+          fail($sformatf("snapshot word %h reads %h before core_rst_n fell, expected %h", address, value, old_word));
+        end
+        continue;
+      end
+
+      // Edges counted from the first core edge in reset, 1 for the first hclk edge after it. An hclk edge at the
+      // same time as that core edge is not after it, which the half-picosecond margin keeps exact.
+      edge_after = entry_time == 0.0 ? 0 : int'($ceil((ahb_address_time - entry_time - 0.0005) / HCLK_PERIOD_NS));
+      if (edge_after >= SNAPSHOT_CLEAR_HCLK && value != 0) begin
+        fail($sformatf("snapshot word %h reads %h with its address phase at hclk edge %0d after the first core edge in reset, expected 0",
+                       address, value, edge_after));
+      end else if (value != 0 && value != old_word) begin
+        fail($sformatf("snapshot word %h reads %h while the core reset reaches the hclk side, expected %h or 0", address,
+                       value, old_word));
+      end
+      if (value == 0 && first_zero < 0) begin
+        first_zero = edge_after;
+      end else if (value != 0 && first_zero >= 0) begin
+        old_after_zero++;
+      end
+      if (value != 0) old_after_fall++;
+    end
+    if (entry_time == 0.0 || edge_after < SNAPSHOT_CLEAR_HCLK + 8) begin
+      fail("snapshot reads ended before the core reset reached the hclk side");
+    end
+    $display("NOTE snapshot word %h across core_rst_n: old word in %0d reads after the fall, 0 from hclk edge %0d after the first core edge in reset, old word again after 0 in %0d reads",
+             address, old_after_fall, first_zero, old_after_zero);
   endtask
 
   // Control program
@@ -1768,6 +1860,8 @@ module lundy_btr_tb;
       end
 
       OP_APPLY_RESET: apply_across_reset(line);
+
+      OP_SNAPSHOT_RESET: snapshot_reads_across_reset(line);
 
       // Reads of one symbol, words in order, one offered at every edge; the program goes on meanwhile
       OP_READ_SPAN: begin
