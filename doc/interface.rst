@@ -722,7 +722,9 @@ Resets
        low. Requests accepted before the reset get no response. The hclk side
        runs on. A snapshot read returns the old word or 0 while the reset reaches
        the hclk side, and 0 if its address phase is at the fourth hclk edge after
-       the first core edge in reset or later, until the next SNAPSHOT completes.
+       the core edge at which the core enters reset, or later. Once a read has
+       returned 0 this way, every snapshot read returns 0 until the next SNAPSHOT
+       completes.
    * - ``ahb_hresetn``
      - Staging, CTRL, PLL_CTRL and the hclk side of the register file return to
        their reset values two edges late, and a pending APPLY or SNAPSHOT is
@@ -754,6 +756,8 @@ APPLY and the hclk reset
 edge. The bus interface takes it at once. From the first edge F with
 ``ahb_hresetn`` low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and a
 transfer whose address phase is at an edge with ``ahb_hresetn`` low has no effect.
+A write whose address phase came before F takes effect at the end of its data
+phase as usual.
 Staging, CTRL, PLL_CTRL, the pending requests and the handshakes see the reset
 through a two-stage synchronizer, so that a fall close to an edge can never leave
 the held copy partly loaded. They run on as usual at F and F + 1, and take their
