@@ -41,7 +41,7 @@ whose run has not been made yet say so.
        first lands at the wrong index, and nothing gave L.
      - high
      - REGs numbered time first, L from the PCFICH, interleaver sized from L,
-       demapping once symbol L - 1 is readable.
+       demapping once every symbol from l0 to l0 + L - 1 is readable.
      - Runs ``symbol7`` (L = 1, 2, 3) and ``workload`` (L = 1, 3)
    * - R4
      - A burst from subframe 2 to 5 whose end is signalled in subframe 5. Only
@@ -71,8 +71,11 @@ whose run has not been made yet say so.
      - An AHB access in the first cycle after ``ahb_hresetn`` rises got OKAY
        while a release synchronizer still held the register file in reset.
      - medium
-     - ``ahb_hresetn`` is used directly, since the fabric releases it
-       synchronously, and it is timed as an AHB input.
+     - The bus flops take ``ahb_hresetn`` directly, since the fabric releases
+       it synchronously, and a write in the first transfer after the release
+       wins over the reset that the synchronizer still holds on staging and
+       CTRL. The release is timed as an AHB input, and the fall reaches the
+       held copy and the handshakes only through a two-stage synchronizer.
      - Run ``reset_ahb``: a write and reads in the first cycle after release
    * - R8
      - An ``ahb_hresetn`` between APPLY and the acknowledge let the core capture
