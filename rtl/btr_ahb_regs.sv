@@ -173,15 +173,19 @@ module btr_ahb_regs
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       write_q <= 1'b0;
-      write_index_q <= '0;
       error_first_q <= 1'b0;
       error_second_q <= 1'b0;
     end else begin
       write_q <= access_ok & hwrite;
-      write_index_q <= index;
       error_first_q <= access_error;
       error_second_q <= error_first_q;
     end
+  end
+
+  // No reset on the index: a fall of hresetn close to the edge could clear some of its bits and not
+  // write_q, and so send a write to another register. Without one, the transfer is whole or dropped.
+  always_ff @(posedge hclk) begin
+    write_index_q <= index;
   end
 
   assign hreadyout = ~error_first_q;
@@ -337,7 +341,8 @@ module btr_ahb_regs
 
   // Snapshot words cross from the core only while no snapshot is requested or open, which is also
   // when CTRL.SNAPSHOT reads 0. The core resets only its valid flag, so a core reset reaches the read
-  // data as this synchronized flag and never as a change of the words.
+  // data as this synchronized flag and never as a change of the words. The flag needs the core clock,
+  // so the synchronized core reset also turns the words off, which covers power-up and a stopped PLL.
   assign status_index = index;
   assign snapshot_selected = (index >= INDEX_SNAPSHOT_FIRST) & (index <= INDEX_SNAPSHOT_LAST);
 
@@ -345,7 +350,7 @@ module btr_ahb_regs
     rdata_next = '0;
     if (access_ok & ~hwrite) begin
       if (snapshot_selected) begin
-        if (!snapshot_busy_next & snapshot_valid_sync) begin
+        if (!snapshot_busy_next & snapshot_valid_sync & core_running_sync) begin
           rdata_next = status_rdata;
         end
       end else begin
