@@ -328,3 +328,71 @@ stages, and not yet in a whole run.
      - The outputs are bounded by a max delay of one test period, 10 ns, which a
        later hclk tree does not threaten. The reason in the plan is restated.
      - Sign-off's shift port budgets in the next whole run
+
+Review of the port and crossing mends
+-------------------------------------
+
+Six mends changed the plan: the ring's write path split into even and odd banks so
+that ingress takes a beat at every edge, a claim that retires every slot holding
+its tag, the start decision moved to where the tracker takes a detector result,
+demapper readiness over every control symbol, ``ahb_hresetn`` taken through a
+synchronizer, and a valid flag in place of the held snapshot's core reset. A
+reviewer with only the requirements, the plan and the specification showed the
+four faults below and ten unclear places. The specification now states the
+reuse order of the slots, that symbol 0 comes first among the control symbols,
+and that an hclk reset alone does not cut a handshake short, and the plan's
+exception counts include the new status synchronizer. The other unclear places
+were already answered by the specification (the read of ``CTRL.SNAPSHOT`` during
+an open handshake, demapper reads in the hold of a reused slot) or concern
+pipeline depths that the plan does not derive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A carrier ends with (X, -) in subframe 4, and the strobe of subframe 5
+       comes before the tracker takes the symbol-7 result of subframe 4. The
+       carrier is idle by then, so a power step there gives START(c, 4, 7) inside
+       the burst that has just ended.
+     - medium
+     - None in the RTL. The outcome follows the documented rule that a result
+       acts on the state in which the tracker takes it, and the specification
+       now states it. Strobes that follow the air time come during the bursts of
+       symbols 11 to 13, long after that result.
+     - Specification text, *Tracker and descriptors*. No bench run sends such
+       an early strobe
+   * - M2
+     - The fall of ``ahb_hresetn`` close to an edge clears some bits of the
+       write index and not the write flag, so a write to DETECT_CFG lands in
+       CTRL, sets APPLY, and the held copy takes a staging copy that software
+       never applied.
+     - medium
+     - The write index has no reset and loads every cycle, so a transfer at
+       that edge is whole or dropped.
+     - Structure only: a simulation with zero delays cannot show it. The
+       crossing check lists the bus flops under their own entry
+   * - M3
+     - At power-up with the PLL not running, or after PLL_CTRL.RESET, the core
+       clock stops, so the core-side snapshot valid flag is never cleared and a
+       snapshot read returns the old or an undefined word.
+     - medium
+     - Snapshot reads also need the synchronized core reset released, which
+       asserts without the core clock.
+     - Run ``reset_core``, snapshot read across PLL_CTRL.RESET
+   * - M4
+     - The even and odd banks share the high 32 write-data bits, and the SRAM
+       has no write mask, so an exponent word written beside a beat could store
+       the beat's high bits, which a read of words 300 to 318 must give as 0.
+     - medium
+     - Already in the RTL: the shared bits are forced to zero at the bank that
+       takes the exponent word. The plan now says so.
+     - Run ``ring`` reads words 300 to 318 and compares all 128 bits
+
+The severities are the reviewer's.
+

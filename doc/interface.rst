@@ -337,7 +337,8 @@ A slot becomes readable at most 16 edges after the edge that accepts the
 ``re_first`` of a later burst that reuses it. Each accepted ``re_first`` of an
 enabled carrier that is not rejected at its start reuses that carrier's oldest
 slot, so a burst that is later rejected for its length still costs the oldest
-symbol.
+symbol. The three slots are reused in turn, also when the oldest one no longer
+holds a readable symbol.
 
 Without contention ``rd_req_ready`` stays high and a request can be accepted at
 every edge. The response to a request accepted at edge k then drives
@@ -391,7 +392,9 @@ subframe. A job decodes the PCFICH of its first symbol
 l0 (3GPP TS 36.211, section 6.7, with the CFI codewords of 3GPP TS 36.212, section
 5.3.4) to get L. A CFI of 4 fails the job. Once symbols l0 to l0 + L - 1 are
 readable, in any order, the demapper reads the control region and demaps it with
-these rules:
+these rules (for l0 = 0 the order is free only between symbols 1 and 2, since a
+burst that comes before the symbol 0 of its subframe is tagged with the subframe
+before):
 
 * channel estimates per RB from the CRS of symbol l0, port 0, and port 1 when
   TWO_CRS_PORTS is set, on both receive antennas,
@@ -495,6 +498,9 @@ its freeing strobe.
 
 With the same-cycle order above, a symbol-7 result of the end subframe that comes
 with the freeing strobe starts nothing, and the carrier is idle after that cycle.
+One that the tracker takes after the freeing strobe finds the carrier idle, so a
+power step there gives START(c, s, 7). Strobes that follow the air time come during
+the bursts of symbols 11 to 13, long after that result.
 A decoder result with (X, -) for subframe s that comes with the strobe of
 subframe s+1 gives END and leaves the carrier idle in the same cycle.
 
@@ -738,7 +744,8 @@ Resets
      - The PLL loses lock, which asserts the core reset at once and stops the
        core clock.
      - ``core_clk_out`` stops low. The core outputs keep their last values until
-       the clock returns.
+       the clock returns. Snapshot reads return 0 from the fourth hclk edge after
+       the loss of lock until the next SNAPSHOT completes.
 
 While the PLL is locked, both edges of ``core_rst_n`` pass the core reset
 synchronizer, so the core enters and leaves reset at the third core edge after
@@ -758,10 +765,13 @@ edge. The bus interface takes it at once. From the first edge F with
 transfer whose address phase is at an edge with ``ahb_hresetn`` low has no effect.
 A write whose address phase came before F takes effect at the end of its data
 phase as usual.
-Staging, CTRL, PLL_CTRL, the pending requests and the handshakes see the reset
-through a two-stage synchronizer, so that a fall close to an edge can never leave
-the held copy partly loaded. They run on as usual at F and F + 1, and take their
-reset values at every edge from F + 2 up to the second edge after the release. A
+
+Staging, CTRL, PLL_CTRL, the pending requests, the start of a handshake and the
+held copy see the reset through a two-stage synchronizer, so that a fall close to
+an edge can never leave the held copy partly loaded. Staging, CTRL, PLL_CTRL and
+the pending requests run on as usual at F and F + 1, and take their reset values
+at every edge from F + 2 up to the second edge after the release. An open
+handshake is not cut short by this reset alone. A
 write in the data phase of the first transfer after the release still takes
 effect. An assertion inside the synchronizer's setup window counts from that edge
 or the next, which is why the port row asks for three edges low.

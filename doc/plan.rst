@@ -200,7 +200,8 @@ the M6 power straps, which is why each column muxes its banks before the return
 rather than sending 16 unmuxed buses. There are two write buses because a beat
 brings 134 bits and one 128-bit word can be written per bus and cycle. The even
 and odd banks each have their own address and low 96 data bits, and share the
-high 32. An exponent word always goes to the parity that the beat of that cycle
+high 32, which are forced to zero at the bank that takes the exponent word, since
+the SRAM has no write mask. An exponent word always goes to the parity that the beat of that cycle
 does not use. Word j with j even is written with beat 16j + 15 (or beat 299),
 which lies in an odd bank, and word j with j odd with beat 16j + 16, which lies
 in bank 0 of the carrier.
@@ -834,19 +835,19 @@ exceptions.
      - 2 + 2, 83 + 83, 3 (hold only)
    * - core into hclk, bound and hold
      - 29 + 29 (24 snapshot, 4 synchronizers, ``u_core_port_sync``)
-     - 4 + 4, 24 + 24
+     - 5 + 5, 24 + 24
    * - scan ports, bounds
      - 16 + 16
      - 16 + 16
    * - func
      - 276 (9 exceptions, 7 lines)
-     - 271 (14 exceptions)
+     - 273 (14 exceptions), and the two ``ahb_hresetn`` exceptions, not counted
    * - shift, functional port bounds
      - 6,106 + 199
      - 6,106 + 199
    * - total
      - 6,581 (13 exceptions)
-     - 6,576 (20 exceptions)
+     - 6,578 (20 exceptions), and the two ``ahb_hresetn`` exceptions
 
 
 Scan
