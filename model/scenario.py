@@ -102,6 +102,7 @@ OP_BLIND_MEASURE = 0x15
 OP_APPLY_RESET = 0x16
 OP_READ_SPAN = 0x17
 OP_SNAPSHOT_RESET = 0x18
+OP_SNAPSHOT_PLL_RESET = 0x19
 OP_END = 0xFF
 
 
@@ -515,29 +516,55 @@ class Core:
             raise Ambiguous("job %s never closed" % (key,))
         self.ingress.port_cycle(None, True, number)
 
-    def beat(self, time, carrier, symbol, first, last, raw, burst):
+    def beat(self, time, carrier, symbol, first, last, raw, burst, chained=False):
         claim, errors, transfers = self.ingress.port_cycle(ingress.Beat(carrier, symbol, first, last, raw))
         for c in errors:
             self.burst_errors[c] = min(0xFFFF, self.burst_errors[c] + 1)
         if claim is not None:
-            self.claim(time, claim)
+            self.claim(time, claim, chained)
         for transfer in transfers:
             if transfer.last and transfer.good:
                 self.burst_good(time, transfer.carrier, transfer.subframe, transfer.symbol, burst)
 
-    def claim(self, time, carrier):
+    def claim(self, time, carrier, chained=False):
+        # chained: this re_first comes at the edge after the previous re_last, so a copy of the same tag that
+        # ended there was never readable
         subframe, symbol = self.ingress.tag[carrier]
         self.claims[carrier].append((subframe, symbol))
         lost = []
         if len(self.claims[carrier]) > 3:
             lost.append(self.claims[carrier].pop(0))
         for tag in list(self.readable[carrier]):
+            if tag == (subframe, symbol):
+                self.retire_copy(time, carrier, tag, chained)
             if tag == (subframe, symbol) or tag in lost:
                 del self.readable[carrier][tag]
                 job = self.jobs[carrier]
                 if job is not None and tag in job.needed and job.done is not None and job.done > time:
                     raise Ambiguous("carrier %d symbol %s reused at %d while its job may still read it"
                                     % (carrier, tag, time))
+
+    def retire_copy(self, time, carrier, tag, chained):
+        # A claim of a tag that another slot holds: a job that counted on the older copy
+        readable_at = self.readable[carrier][tag][0]
+        for job in list(self.finished_jobs):
+            if job.carrier != carrier or tag not in job.needed or job.done <= time:
+                continue
+            if readable_at <= time or not chained:
+                raise Ambiguous("carrier %d symbol %s claimed again at %d while its job may read the older copy"
+                                % (carrier, tag, time))
+            for entry in self.deferred:
+                if job in entry[4].jobs.values():
+                    raise Ambiguous("job of carrier %d already dispatched on a copy that never became readable"
+                                    % carrier)
+            self.finished_jobs.remove(job)
+            self.demap_free = job.demap_before
+            job.ready = None
+            job.done = None
+            job.ok = False
+            job.cces = 0
+            job.words = None
+            self.jobs[carrier] = job
 
     def burst_good(self, time, carrier, subframe, symbol, burst):
         self.readable[carrier][(subframe, symbol)] = (time + READABLE_EDGES, burst)
@@ -583,6 +610,7 @@ class Core:
             return
         job.ready = max(readable[tag][0] for tag in job.needed)
         start = max(job.ready, self.demap_free, self.buffer_free[job.carrier])
+        job.demap_before = self.demap_free
         job.done = start + DEMAP_EDGES
         self.demap_free = job.done
         cell = self.active["carrier"][job.carrier]
@@ -783,6 +811,7 @@ class Run:
         self.images.stream.append(0x3 << 124 | 1)
         self.sync_count = 1
         self.beats = 0
+        self.last_steady = False
         self.hooks = {}
         self.planned_starts = set()
         self.detections = []
@@ -1084,6 +1113,21 @@ class Run:
         self.core.core_reset(self.time, self.held)
         self.time += hold_cycles + 600
 
+    def snapshot_reads_across_pll_reset(self, values, before=8, held=40, locking=200, hold_cycles=300):
+        """PLL_CTRL.RESET set between back-to-back reads of one snapshot word and held, then cleared. The word
+        reads 0 from the fourth hclk edge after the loss of lock, also after the lock returns, until the next
+        SNAPSHOT."""
+        address = REG_DECODES if values.get(REG_DECODES) else min(a for a, v in values.items() if v)
+        self.phase("pll reset")
+        self.wait_cycles(4)
+        self.command(OP_SNAPSHOT_PLL_RESET, locking << 72 | held << 56 | before << 48 | address << 32
+                     | (values[address] & MASK32))
+        self.wait_status(0xF, 0x7)
+        self.counters_zero()
+        self.ahb_read(REG_PLL_CTRL, 0)
+        self.core.core_reset(self.time, self.held)
+        self.time += hold_cycles + 600
+
     def probe(self, number, gap=3200):
         """Strobe, one symbol-0 burst on every carrier, and a read of each once readable.
 
@@ -1132,7 +1176,10 @@ class Run:
                                       | (1 if first else 0) << 97 | recipe_index << 64)
             plans.append([carrier, tag, beats, last_at, first, burst, 0])
 
-        # Beats in the testbench's round-robin order
+        # Beats in the testbench's round-robin order. A steady segment right after a steady one starts at the
+        # next edge.
+        chained = steady and gap == 0 and self.last_steady
+        self.last_steady = steady
         self.time += gap
         index = 0
         pointer = 0
@@ -1155,7 +1202,8 @@ class Run:
                 self.hooks.pop(self.beats)()
             carrier, tag, beats, last_at, first, burst, sent = plans[chosen]
             raw = burst.raws[sent % BEATS] if burst.needed else 0
-            self.core.beat(self.time, carrier, tag, first and sent == 0, sent == last_at, raw, burst)
+            self.core.beat(self.time, carrier, tag, first and sent == 0, sent == last_at, raw, burst,
+                           chained and index == 0)
             plans[chosen][6] += 1
             index += 1
             self.time += 1
@@ -1173,11 +1221,14 @@ class Run:
         return self.segment([], gap, (0, number))
 
     def subframe(self, number, air, layout="interleaved", window=0, next_strobe=(13, 600), reads=True,
-                 latency_sweep=False, gap_probability=0, actions=None, order=(0, 1, 2)):
+                 latency_sweep=False, gap_probability=0, actions=None, order=(0, 1, 2), early=None):
         """Sends one subframe on all carriers.
 
         next_strobe: (symbol, offset) inside this subframe where the strobe of the next one falls.
         order: the order of symbols 0 to 2 in the interleaved layout.
+        early: {(carrier, symbol): (recipe, burst)} in the staggered layout, an earlier copy of that
+        symbol sent just before it, the two as steady segments so that the second re_first follows the
+        first re_last at the next edge.
         actions: {symbol: function} run once that symbol's segment is laid out, for control
         steps in the middle of a subframe.
         """
@@ -1219,7 +1270,12 @@ class Run:
                 for symbol in range(3):
                     mark = window if c == 3 and symbol == lengths[3] - 1 else 0
                     gap = STAGGER_GAP if c > 0 and symbol == 0 else 0
-                    self.segment(entries(symbol, [c]), gap, None, mark)
+                    copy = (early or {}).get((c, symbol))
+                    if copy is not None:
+                        self.segment([(c, symbol) + copy + ({},)], gap, None, 0, steady=True)
+                        self.segment(entries(symbol, [c]), 0, None, mark, steady=True)
+                    else:
+                        self.segment(entries(symbol, [c]), gap, None, mark)
                 segments[2] = self.segment_count - 1
         else:
             for symbol in order:
@@ -1479,6 +1535,17 @@ Each read must give the captured word up to the fall, then the captured word or 
 once its address phase is at the fourth hclk edge after the first core edge in reset or
 later. DECODES and every other snapshot register read 0 after the release until the next
 SNAPSHOT, which must show the counters cleared.
+
+In the phase "pll reset", a burst with no strobe since that reset gives BURST_ERRORS[1] = 1,
+and a SNAPSHOT captures it. The word is read at every hclk transfer slot from 8 slots before
+the write of PLL_CTRL.RESET = 1 to 40 after it. Each read must give 1 before the write, then 1
+or 0, and 0 once its address phase is at the fourth hclk edge after the loss of lock (the edge
+that ends the write's data phase) or later. With the PLL held in reset, STATUS must read no lock
+and no core running, and the word 0. After PLL_CTRL.RESET is cleared the word is read 200 times
+while the PLL locks, and every snapshot register must read 0 until the next SNAPSHOT, which must
+show the counters cleared. The handshake outputs must be low from the first core edge after the
+lock until rd_req_ready rises, and a probe (one symbol-0 burst per carrier, then a read of each)
+shows the core running again.
 """, enables=(1, 1, 1, 0))
     rng = run.rng
     run.subframe(0, {})
@@ -1492,6 +1559,17 @@ SNAPSHOT, which must show the counters cleared.
     run.subframe(6, {c: burst_air(0, 10, 3, payload_with(8 + 2, rng), 8, 0, start=True) for c in range(4)})
     values = run.snapshot_check()
     run.snapshot_reads_across_core_reset(values)
+    run.snapshot_check()
+
+    # A burst with no strobe since the reset is rejected, and the PLL is reset with that count held.
+    # A probe after the lock shows the ring in use again.
+    run.hold_stream(200)
+    bursts = run.render_carrier(7, 1, idle_air())
+    run.segment([(1, 3) + bursts[3] + ({},)])
+    values = run.snapshot_check()
+    run.snapshot_reads_across_pll_reset(values)
+    run.snapshot_check()
+    run.probe(7)
     run.snapshot_check()
     return run
 
@@ -1772,6 +1850,13 @@ subframes of noise, and all four carriers start at symbol 0 with L = 3. In the n
 their control symbols come in the order 0, 2, 1, interleaved beat by beat, each with a 1C
 carrying 0111 at AL4. Every job must wait for symbol 1 and decode its 1C, so the carriers stay
 active with no descriptor.
+
+Phase "control again": the control symbols go carrier by carrier, and carrier 0 (L = 2) sends
+symbol 0, then symbol 1 twice with re_first of the second copy at the edge after re_last of the
+first. The first copy carries noise alone. The second claim retires the first copy before it can
+become readable, so the job must wait for the second copy and decode its 1C (0111 at AL4), with
+no ABORT at MAX_MISSES 1. Carrier 0 sends no symbol 2, so symbol 0 keeps its slot until symbol 3
+after the pause. In the next subframe every carrier ends with SF_CONFIG 0000.
 """, cells=cells)
     rng = run.rng
     run.subframe(0, {})
@@ -1814,6 +1899,17 @@ active with no descriptor.
                      for c, cce in enumerate((0, 4, 8, 0))})
     run.subframe(9, {c: burst_air(0, 14, 3, payload_with(7, rng), 4, cce) for c, cce in enumerate((4, 8, 0, 4))},
                  order=(0, 2, 1))
+    run.snapshot_check()
+
+    # Symbol 1 of carrier 0 twice, back to back, the first copy noise alone. Its claim retires the first
+    # copy before it can become readable, so the job must demap the second.
+    run.phase("control again")
+    early = {(0, 1): run.render_carrier(0, 0, idle_air())[1]}
+    air = {0: burst_air(0, 14, 2, payload_with(7, rng), 4, 4, changes={2: dict(absent=True)})}
+    for c, cce in ((1, 8), (2, 0), (3, 4)):
+        air[c] = burst_air(0, 14, 3, payload_with(7, rng), 4, cce)
+    run.subframe(0, air, layout="staggered", early=early)
+    run.subframe(1, {c: burst_air(0, 3, 1, payload_with(0, rng), 4, 0) for c in range(4)})
     run.snapshot_check()
     return run
 

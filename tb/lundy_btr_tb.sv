@@ -30,11 +30,17 @@ module lundy_btr_tb;
   localparam realtime HCLK_PERIOD_NS = 2.5;
   localparam int SNAPSHOT_CLEAR_HCLK = 4;
 
+  // hclk cycles that a PLL reset is held, at least the lock synchronizer's and the snapshot clear's
+  localparam int PLL_RESET_HOLD_HCLK = 200;
+
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_PLL_CTRL = 12'h010;
+  localparam logic [11:0] REG_STARTS = 12'h040;
   localparam logic [11:0] REG_DESC_DROPS = 12'h090;
+  localparam logic [11:0] REG_DECODES = 12'h094;
   localparam logic [11:0] REG_BLIND_CYCLES = 12'h098;
   localparam logic [11:0] REG_ACS_UNITS = 12'h09C;
 
@@ -63,6 +69,7 @@ module lundy_btr_tb;
   localparam int OP_APPLY_RESET = 'h16;
   localparam int OP_READ_SPAN = 'h17;
   localparam int OP_SNAPSHOT_RESET = 'h18;
+  localparam int OP_SNAPSHOT_PLL_RESET = 'h19;
   localparam int OP_END = 'hFF;
 
   // Read expectations
@@ -561,8 +568,10 @@ module lundy_btr_tb;
   bit re_ready_seen;
   int re_ready_low;
 
-  // Core reset tracking
+  // Core reset tracking, and the core edge count at which the core clock last stopped
   bit powering_up;
+  int clock_stop_cycle;
+  bit clock_return_low;
   bit core_reset_asserted;
   int core_reset_edge;
   int core_release_edge;
@@ -1186,19 +1195,26 @@ module lundy_btr_tb;
 
     // Power-up: the core clock starts at lock with the core in reset, so the outputs are low from its first edge
     if (powering_up) begin
-      if (cycle < 1) begin
+      if (cycle < clock_stop_cycle + 1) begin
+        return;
+      end
+
+      // A ready still high at the first edge is a fault, and the core counts as out of reset only once it has
+      // been seen low, so that one fault does not hide the others
+      if (rd_req_ready && !clock_return_low) begin
+        if (cycle == clock_stop_cycle + 1) begin
+          fail("rd_req_ready high at the first core edge after the PLL locked, the core clock must return with the core in reset");
+        end
         return;
       end
       if (!rd_req_ready) begin
+        clock_return_low = 1;
         if (re_ready) fail("re_ready high before the core left reset at power-up");
         if (rd_rsp_valid) fail("rd_rsp_valid high while the core is in reset at power-up");
         if (desc_valid) fail("desc_valid high while the core is in reset at power-up");
         return;
       end
-      $display("NOTE core out of reset at edge %0d after the PLL locked", cycle);
-      if (cycle == 1) begin
-        fail("rd_req_ready high at the first core edge after the PLL locked, the core clock must return with the core in reset");
-      end
+      $display("NOTE core out of reset at edge %0d after the PLL locked", cycle - clock_stop_cycle);
       powering_up = 0;
       core_reset_asserted = 0;
       core_reset_edge = -1;
@@ -1365,6 +1381,8 @@ module lundy_btr_tb;
     core_rst_n = 1'b0;
     core_reset_asserted = 1;
     core_reset_edge = 0;
+    clock_stop_cycle = 0;
+    clock_return_low = 0;
     powering_up = early_core_release;
     for (int i = 0; i < POWER_UP_HCLK; i++) begin
       @(negedge hclk);
@@ -1384,6 +1402,15 @@ module lundy_btr_tb;
     if (power_up_status && value[2:0] != 3'b000) begin
       fail($sformatf("STATUS reads %h in the first cycle after power-up, with the PLL not locked the core is in reset",
                      value));
+    end
+
+    // Snapshot words before the first SNAPSHOT, with the core clock not yet started
+    if (power_up_status) begin
+      ahb_read(REG_DECODES, value);
+      if (value != 0) fail($sformatf("DECODES reads %h before the PLL locked, expected 0", value));
+      ahb_read(REG_STARTS, value);
+      if (value != 0) fail($sformatf("STARTS[0] reads %h before the PLL locked, expected 0", value));
+      if (cycle != 0) fail("the core clock started before the snapshot reads at power-up");
     end
     wait_status(32'h1, 32'h1, 40000);
 
@@ -1639,6 +1666,106 @@ module lundy_btr_tb;
              address, old_after_fall, first_zero, old_after_zero);
   endtask
 
+  // The core clock stops at the loss of lock with the core in reset, and returns with the core in reset
+  task automatic core_clock_lost();
+    core_reset_asserted = 1;
+    core_reset_edge = -1;
+    core_release_edge = -1;
+    powering_up = 1;
+    clock_stop_cycle = cycle;
+    clock_return_low = 0;
+    desc_waiting = 0;
+    re_ready_seen = 0;
+    re_ready_low = 0;
+    active_enable = held_enable;
+    pending_valid = 0;
+    strobe_seen = 0;
+    for (int c = 0; c < 4; c++) begin
+      symbol0_seen[c] = 0;
+      open_slot[c] = -1;
+      for (int i = 0; i < 3; i++) begin
+        slot_table[c][i].used = 0;
+      end
+    end
+    for (int i = 0; i < read_queue.size(); i++) begin
+      read_queue[i].kind = EXPECT_ANY;
+    end
+  endtask
+
+  task automatic snapshot_reads_across_pll_reset(input logic [127:0] line);
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] value;
+    bit error;
+    realtime lock_lost_time;
+    int slots_before;
+    int slots_held;
+    int slots_locking;
+    int edge_after;
+    int first_zero;
+    int old_after_zero;
+    address = line[43:32];
+    old_word = line[31:0];
+    slots_before = int'(line[55:48]);
+    slots_held = int'(line[71:56]);
+    slots_locking = int'(line[87:72]);
+    first_zero = -1;
+    old_after_zero = 0;
+
+    for (int i = 0; i < slots_before; i++) begin
+      ahb_transfer(address, 0, '0, 3'd2, 2'b10, 0, value, error);
+      if (error) fail($sformatf("AHB read of %h answered ERROR", address));
+      if (value != old_word) begin
+        fail($sformatf("snapshot word %h reads %h before PLL_CTRL.RESET was set, expected %h", address, value, old_word));
+      end
+    end
+
+    // The write takes effect at the edge that ends its data phase, and the PLL loses lock there
+    ahb_transfer(REG_PLL_CTRL, 1, 32'h1, 3'd2, 2'b10, 0, value, error);
+    if (error) fail("AHB write of PLL_CTRL answered ERROR");
+    lock_lost_time = ahb_address_time + HCLK_PERIOD_NS;
+    core_clock_lost();
+
+    for (int i = 0; i < slots_held; i++) begin
+      ahb_transfer(address, 0, '0, 3'd2, 2'b10, 0, value, error);
+      if (error) fail($sformatf("AHB read of %h answered ERROR", address));
+      edge_after = int'($floor((ahb_address_time - lock_lost_time + 0.0005) / HCLK_PERIOD_NS));
+      if (edge_after >= SNAPSHOT_CLEAR_HCLK && value != 0) begin
+        fail($sformatf("snapshot word %h reads %h with its address phase at hclk edge %0d after the loss of lock, expected 0",
+                       address, value, edge_after));
+      end else if (value != 0 && value != old_word) begin
+        fail($sformatf("snapshot word %h reads %h right after the loss of lock, expected %h or 0", address, value,
+                       old_word));
+      end
+      if (value == 0 && first_zero < 0) begin
+        first_zero = edge_after;
+      end else if (value != 0 && first_zero >= 0) begin
+        old_after_zero++;
+      end
+    end
+    if (edge_after < SNAPSHOT_CLEAR_HCLK + 8) begin
+      fail("snapshot reads ended too soon after the loss of lock");
+    end
+
+    // Held in reset: no lock, core not running, the word still 0
+    repeat (PLL_RESET_HOLD_HCLK) @(negedge hclk);
+    ahb_read(REG_STATUS, value);
+    if (value[1:0] != 2'b00) fail($sformatf("STATUS reads %h with the PLL held in reset", value));
+    ahb_read(REG_PLL_CTRL, value);
+    if (value != 32'h1) fail($sformatf("PLL_CTRL reads %h with the PLL held in reset", value));
+    ahb_read(address, value);
+    if (value != 0) fail($sformatf("snapshot word %h reads %h with the PLL held in reset", address, value));
+
+    // Released: the word reads 0 while the PLL locks and the core leaves reset
+    ahb_write(REG_PLL_CTRL, 32'h0);
+    for (int i = 0; i < slots_locking; i++) begin
+      ahb_read(address, value);
+      if (value != 0) fail($sformatf("snapshot word %h reads %h after the PLL reset, before any SNAPSHOT", address, value));
+    end
+    $display("NOTE snapshot word %h across PLL_CTRL.RESET: 0 from hclk edge %0d after the loss of lock, old word again after 0 in %0d reads",
+             address, first_zero, old_after_zero);
+  endtask
+
   // Control program
 
   task automatic wait_core_cycles(input int count);
@@ -1862,6 +1989,8 @@ module lundy_btr_tb;
       OP_APPLY_RESET: apply_across_reset(line);
 
       OP_SNAPSHOT_RESET: snapshot_reads_across_reset(line);
+
+      OP_SNAPSHOT_PLL_RESET: snapshot_reads_across_pll_reset(line);
 
       // Reads of one symbol, words in order, one offered at every edge; the program goes on meanwhile
       OP_READ_SPAN: begin
