@@ -1672,7 +1672,8 @@ module lundy_btr_tb;
     core_reset_edge = -1;
     core_release_edge = -1;
     powering_up = 1;
-    clock_stop_cycle = cycle;
+    // A clock that is high when the PLL stops it falls once more, and that edge still shows the old outputs
+    clock_stop_cycle = cycle + int'(core_clk_out === 1'b1);
     clock_return_low = 0;
     desc_waiting = 0;
     re_ready_seen = 0;
