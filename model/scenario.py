@@ -1702,6 +1702,11 @@ edges after the first re_last, while the first copy is still completing. On carr
 "same tag, ready") it comes 60 edges later, with the first copy readable. Reads of the tag run
 at every edge across the second copy's arrival (data before the claim, an error from the claim
 on) and over all 319 words once it is readable (the second copy's data).
+
+In phase "claim, other" carrier 3 claims tag (5, 6) twice more, each time 60 edges into a read
+span of carrier 2, which holds readable copies of (5, 6) and (5, 0). The first span reads
+carrier 2's (5, 6) and the second its (5, 0), and both must give data at every edge, the claim
+edge included, because only carrier 3's older copy stops being readable.
 """)
     rng = run.rng
     run.subframe(0, {})
@@ -1737,6 +1742,20 @@ on) and over all 319 words once it is readable (the second copy's data).
         run.wait_segment(second)
         run.wait_cycles(READABLE_EDGES + 4)
         run.read_span(carrier, 5, 6)
+        run.hold_stream(600)
+
+    # Carrier 3 claims its tag again while carrier 2 holds the same tag, then while carrier 2's other symbol of
+    # that subframe is read
+    run.phase("claim, other")
+    for symbol in (6, 0):
+        again = run.render_carrier(5, 3, idle_air())
+        start = run.pause(20)
+        claim = run.segment([(3, 6) + again[6] + ({},)], 60)
+        run.wait_segment(start)
+        run.read_span(2, 5, symbol, 0, 199)
+        run.wait_segment(claim)
+        run.wait_cycles(READABLE_EDGES + 4)
+        run.read_span(3, 5, 6)
         run.hold_stream(600)
     run.snapshot_check()
     return run

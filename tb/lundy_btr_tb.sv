@@ -466,6 +466,10 @@ module lundy_btr_tb;
   logic [127:0] shadow_data [4][3][300];
   logic [127:0] shadow_exponent [4][3][19];
   int claim_count [4];
+  int last_claim_edge;
+  int last_claim_carrier;
+  int last_claim_subframe;
+  int last_claim_symbol;
   int open_slot [4];
   int open_count [4];
   bit strobe_seen;
@@ -540,6 +544,7 @@ module lundy_btr_tb;
   int span_request;
   int span_next;
   int span_last;
+  bit span_presenting;
   bit read_presenting;
   int sweep_queue [$];
   bit sweep_active;
@@ -663,6 +668,10 @@ module lundy_btr_tb;
     slot_table[carrier][index].subframe = latched_subframe[carrier];
     slot_table[carrier][index].symbol = symbol;
     slot_table[carrier][index].claim_edge = edge_number;
+    last_claim_edge = edge_number;
+    last_claim_carrier = carrier;
+    last_claim_subframe = latched_subframe[carrier];
+    last_claim_symbol = symbol;
     slot_table[carrier][index].complete = 0;
     slot_table[carrier][index].last_edge = 0;
     for (int j = 0; j < 19; j++) begin
@@ -1005,6 +1014,7 @@ module lundy_btr_tb;
     if (!read_presenting) begin
       rd_req_valid = 1'b0;
       want = 0;
+      span_presenting = 0;
       if (sweep_active || sweep_queue.size() > 0) begin
         if (!sweep_active && read_queue.size() == 0) begin
           int request;
@@ -1030,6 +1040,7 @@ module lundy_btr_tb;
         word = span_next;
         span_next++;
         want = 1;
+        span_presenting = 1;
       end else if (read_mode == 2 && race_cycles > 0) begin
         race_cycles--;
         carrier = race_carrier;
@@ -1062,6 +1073,11 @@ module lundy_btr_tb;
       if (read_mode == 2) begin
         if (expected.kind == EXPECT_DATA) race_old_data++;
         if (expected.kind == EXPECT_ERROR) race_errors++;
+      end
+      if (span_presenting && cycle + 1 == last_claim_edge && int'(rd_req_subframe) == last_claim_subframe) begin
+        $display("NOTE span read of carrier %0d subframe %0d symbol %0d accepted at edge %0d, the claim of carrier %0d symbol %0d, expecting %s",
+                 int'(rd_req_carrier), int'(rd_req_subframe), int'(rd_req_symbol), cycle + 1, last_claim_carrier,
+                 last_claim_symbol, expected.kind == EXPECT_ERROR ? string'("error") : string'("data"));
       end
       read_queue.push_back(expected);
       reads_accepted++;
@@ -2242,6 +2258,11 @@ module lundy_btr_tb;
     span_request = 0;
     span_next = 1;
     span_last = 0;
+    span_presenting = 0;
+    last_claim_edge = -1;
+    last_claim_carrier = 0;
+    last_claim_subframe = 0;
+    last_claim_symbol = 0;
     phase_name = "";
     phase_printed = 0;
     phase_hidden = 0;
