@@ -185,17 +185,32 @@ module btr_ring_port
     end
   end
 
+  // Registered so that the write's hold does not run through the queue decode. The looked-up request
+  // counts a cycle early and a departing read a cycle late, so the register covers every queued read.
+  logic [CARRIERS-1:0][RING_SLOTS-1:0] slot_busy_next;
+
   always_comb begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       for (int slot = 0; slot < RING_SLOTS; slot++) begin
-        slot_busy[carrier][slot] = head_valid && !head_error
-                                && head_bank[3:2] == 2'(carrier) && head_slot == 2'(slot);
+        slot_busy_next[carrier][slot] = head_valid && !head_error
+                                     && head_bank[3:2] == 2'(carrier) && head_slot == 2'(slot);
+        if (request_valid && !lookup_error && request_carrier == 2'(carrier) && lookup_slot == 2'(slot)) begin
+          slot_busy_next[carrier][slot] = 1'b1;
+        end
         for (int entry = 0; entry < DEPTH; entry++) begin
           if (entry_held[entry] && entry_bank[entry][3:2] == 2'(carrier) && entry_slot[entry] == 2'(slot)) begin
-            slot_busy[carrier][slot] = 1'b1;
+            slot_busy_next[carrier][slot] = 1'b1;
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+    end else begin
+      slot_busy <= slot_busy_next;
     end
   end
 
