@@ -856,7 +856,8 @@ Where requests meet
      - Outcome
    * - Ingress write, read port and demapper on one bank in one edge
      - Ingress first, then the read port, then the demapper. A read delayed this
-       way keeps its place in the order, and ingress never waits for a read.
+       way keeps its place in the order. Ingress waits only for reads of a slot
+       that it reuses, as the next row gives.
    * - A read and a burst that reuses the read's slot
      - A read accepted before the edge that accepts the reusing ``re_first``
        returns the old data. Ingress holds its first write into the slot, with

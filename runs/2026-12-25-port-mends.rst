@@ -49,7 +49,8 @@ Causes and mends
        or drain was pending, so a burst took 319 write cycles.
      - Even and odd banks get write buses of their own, and an exponent word
        goes to the half that the beat of that cycle does not use. The first
-       write of a burst waits only while a read of its own slot is queued.
+       write of a burst waits only while a read of its own slot is queued, as
+       a registered busy vector of each read port gives.
    * - ``ahb_hresetn`` assertion
      - The port went straight into the APPLY start, the handshake clear, and
        the synchronous reset of staging and CTRL, so a fall just before an
@@ -72,7 +73,8 @@ Runs before and after
 ---------------------
 
 Before is the testbench of commit 1851605 built on the RTL of release 1.1's
-records (73ba967); after is the same testbench on the mended RTL (b36cdf9).
+records (73ba967); after is the same testbench on the mended RTL (b36cdf9, and
+60625c0 with the registered busy vector, on which all 12 runs pass too).
 Each run was made with ``+period_ns=52.083``.
 
 .. list-table::
