@@ -849,6 +849,10 @@ exceptions.
      - 6,581 (13 exceptions)
      - 6,578 (20 exceptions), and the two ``ahb_hresetn`` exceptions
 
+Sign-off counts its own way. Its early run on the placed database of commit
+60625c0 reads 22 exceptions, the two of the ``ahb_hresetn`` fall among them, and
+6,197 excepted endpoints.
+
 
 Scan
 ----
