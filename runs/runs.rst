@@ -275,3 +275,21 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 14,604
+   * - Mended RTL, second start (``runs/2026-12-25-mended-layout.rst``)
+     - clean clone of b36cdf9, empty build folder
+     - detailed placement, stopped there
+     - -166.9 (ideal clocks)
+     - -31.7
+     - -11.7 (ideal clocks)
+     - not run
+     - not run
+     - 14,590 (core cells)
+   * - Layout of the mended RTL (``runs/2026-12-25-mended-layout.rst``)
+     - clean clone of 60625c0, empty build folder
+     - whole flow to GDS in 3 h 53 min, ``make signoff``: SIGNOFF FAIL, 26 checks passed, slack and clocks failed
+     - -44.2 (SS, extracted)
+     - -1.77
+     - +4.70 func (FF), +5.31 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 14,826

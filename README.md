@@ -13,25 +13,27 @@ a black box, built from SystemVerilog with OpenROAD-flow-scripts and the project
 own Tcl hooks. The design is one flat level, so its flat timing is the level's
 own timing.
 
-**Sign-off gives SIGNOFF PASS.** Release 1.1 (git tag `release-1.1`) is the
-signed-off release, by one whole `make signoff SIGNOFF_ARGS="--record -j 10"` from
-a clean clone of commit 1cc8057 and an empty build folder
-(`runs/2026-12-25-release-1.1.rst`): the flow to GDS in 3 h 11 min, then
-SIGNOFF PASS with 28 checks, then the project's scripts `check_targets`,
-`scan_shift`, `capture_sta`, `clock_skew`, `reset_xcheck` and `check_pll_access`,
-which all pass, so that make ends without an error. Against release 1.0.1 it
-draws 44.6% less power on the workload at SS (68.7 mW), has 29.6% of the hold and
-delay buffers and 94.05% of the standard-cell area, and meets every target of the
-specification (*Release 1.1* below). The figures in *Targets* come from that run.
-The release run, `make signoff SIGNOFF_ARGS="--release -j 10"` from a clean
-checkout of the tag on a copy of the run's flow folder, ran no stage again and
-gave SIGNOFF PASS with all 19 recorded figures equal, and the project's scripts
-passed in it again. Releases 1.0 and 1.0.1 keep their tags, `release-1.0` and `release-1.0.1`.
+**The current RTL is not signed off; release 1.1 is.** The RTL now carries the
+mends of six faults at the ports (*Port and crossing mends* below). Its one
+layout, `make finish` and then `make signoff SIGNOFF_ARGS="--record -j 14"` from
+an empty build folder (`runs/2026-12-25-mended-layout.rst`, layout of commit
+60625c0), gives SIGNOFF FAIL with 26 checks passed and two failed: slack (setup
+at SS in the functional mode, -44.2 ps on 85 queue entries of the ring's read
+port) and clocks (one ingress port register 117.6 ps early against the 50.9 ps
+port budget, and 65.5 ps of slew against 60 ps on two clock pins at TT). The
+locked pending list takes no row for them, so they stand in the README and the
+run record. Release 1.1 (git tag `release-1.1`)
+is the last signed-off release, by one whole `make signoff SIGNOFF_ARGS="--record
+-j 10"` from a clean clone of commit 1cc8057 (`runs/2026-12-25-release-1.1.rst`),
+which gave SIGNOFF PASS with 28 checks and passed every project script; its
+release run on a clean checkout of the tag gave SIGNOFF PASS with all 19
+recorded figures equal. Releases 1.0 and 1.0.1 keep their tags, `release-1.0`
+and `release-1.0.1`.
 
 ![Routed lundy_btr](doc/images/layout.png)
 
 The picture is drawn by `scripts/layout_picture` from the routed database of
-the release 1.1 run (commit 1cc8057).
+the layout of the mended RTL (commit 60625c0), which is not signed off.
 It leaves out the filler, tap and decap cells and the power grid. Standard cells
 are coloured by top-level unit, and the clock-tree, hold and repair buffers at
 the top level are grey. The 16 ring banks stand in two rows of eight in the west,
@@ -56,9 +58,10 @@ the queue instead of holding them in unreset registers, which synthesis had
 turned into constants that the `rtl` check could not pair (16 failing
 registers, *Register names through synthesis* in `runs/`). Route 2 and the
 sign-off runs before build 2 are built from the RTL before these changes. The
-third change, the only one since release 1.0, puts a `btr_clock_gate` in each
-single-port SRAM wrapper for release 1.1 (*Release 1.1* below gives its reason).
-From here on, an RTL
+third change, the only one in release 1.1, puts a `btr_clock_gate` in each
+single-port SRAM wrapper (*Release 1.1* below gives its reason). After release
+1.1 the RTL changed to mend six faults at the ports (*Port and crossing mends*
+below). From here on, an RTL
 change needs a reason from a report, a review or a failing test, recorded in
 `runs/`. The outline that 53% starting utilization gives is derived in
 `doc/plan.rst`: an L of 77,892.7 um2 in an outer box of 94,898.8 um2, which is
@@ -67,32 +70,33 @@ as fixed figures, so a later netlist changes only the utilization.
 
 ## Targets
 
-Figures come from the release 1.1 run (`runs/2026-12-25-release-1.1.rst`,
-commit 1cc8057) and from the project's own scripts in the same make. Its figures
-are in `runs/signoff.csv`. Bench figures come from the same run's bench check.
+Figures come from the layout of the mended RTL (`runs/2026-12-25-mended-layout.rst`,
+commit 60625c0, sign-off on the database of `make finish` in the same make as the
+project's scripts). Its figures are in `runs/signoff.csv`. Bench figures come
+from the same run's bench check. Sign-off gave SIGNOFF FAIL with 26 checks
+passed and two failed, slack and clocks.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +6.60 ps (estimate) | release-1.1 |
-| hold, func, SS, TT and FF | slack >= 0 | +17.0, +13.1 and +6.56 ps (estimate) | release-1.1 |
-| hold, shift mode, SS, TT and FF | slack >= 0 | +6.12, +9.85 and +5.18 ps (estimate) | release-1.1 |
-| hold, capture configuration, SS and FF | slack >= 0 | +6.1 and +5.2 ps (estimate), no unconstrained endpoint (`scripts/capture_sta`) | release-1.1 |
-| hclk, setup at SS | 400 MHz, slack >= 0 | met | release-1.1 |
-| port registers against the mean | 5% of the period | 20.7 ps of 50.9 ps at SS for core, 3.0 ps for hclk | release-1.1 |
-| clock-pin slew at TT | 60 ps | 37.0 ps | release-1.1 |
-| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 45.5 ps at SS and 37.6 ps at FF, insertion 503.0 and 324.5 ps (`scripts/clock_skew`) | release-1.1 |
-| slew, capacitance | 0.32 ns, Liberty | met; worst slew 0.2856 ns at FF | release-1.1 |
-| RTL check | every register proved | 14,456 of 14,513 proved, 0 differences in 64 random runs | release-1.1 |
-| SLVT share | at most 32% of cells | 25.7% of 110,886 cells (`scripts/check_targets`) | release-1.1 |
-| outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | release-1.1 |
-| starting utilization | 53% | 52.9% over the L core | release-1.1 |
-| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.15%, VSS 1.46%, VDDA 0.39% (estimate) | release-1.1 |
-| PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`, `scripts/check_pll_access`) | release-1.1 |
-| routing, DRC, LVS | no violation | none | release-1.1 |
-| read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles | release-1.1 (bench) |
-| 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled | release-1.1 (bench) |
-| power on the workload at SS | none | 68.7 mW (estimate) | release-1.1 |
-| size | about 50,000 cells (estimate) | 113,723 cells after synthesis at 16 ACS units | release-1.1 |
+| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | -44.2 ps (estimate), 85 endpoints of the read port's queue | missed |
+| hold, func, SS, TT and FF | slack >= 0 | +25.5, +15.8 and +4.70 ps (estimate) | met |
+| hold, shift mode, SS, TT and FF | slack >= 0 | +22.7, +15.8 and +5.31 ps (estimate) | met |
+| hold, capture configuration, SS and FF | slack >= 0 | +22.7 and +5.3 ps (estimate), 0 endpoints below 0 (`scripts/capture_sta`) | met |
+| hclk, setup at SS | 400 MHz, slack >= 0 | met | met |
+| port registers against the mean | 5% of the period | core 117.6 ps of 50.9 ps at SS on `u_ingress/port_data[67]` (1 of 425 registers over), hclk within | missed |
+| clock-pin slew at TT | 60 ps | 65.5 ps on 2 of 14,499 pins (`u_demap` sequencer) | missed |
+| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 247.1 ps at SS and 196.0 ps at FF, insertion 571.2 and 382.9 ps (`scripts/clock_skew`) | missed |
+| slew, capacitance | Liberty, 0.32 ns | met | met |
+| RTL check | every register proved | passed: 46,569 of 46,621 compare points proved, 52 (multiplier products) on 20,000 random cycles | met |
+| SLVT share | at most 32% of cells | 25.3% of 113,571 cells (`scripts/check_targets`) | met |
+| outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | met |
+| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.25%, VSS 1.85%, VDDA 0.39% (estimate) | met |
+| PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`, `scripts/check_pll_access`) | met |
+| routing, DRC, LVS | no violation | none | met |
+| read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles (bench) | met |
+| 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled (bench) | met |
+| power on the workload at SS | none | 69.9 mW (estimate) | |
+| size | about 50,000 cells (estimate) | 113,230 cells after synthesis at 16 ACS units, 14,826 um2 of cells after layout | |
 
 A figure marked as an estimate rests on the SRAMs' typical-only Liberty views
 (every setup and hold figure includes paths through an SRAM) or on the SRAM
@@ -111,18 +115,43 @@ testbench with its twelve runs, line and branch coverage and mutants, the
 four-state reset check, the scan-shift check on the final netlist, the SDCs of
 the three modes with every crossing exception named by its endpoints, the L
 floorplan at its fixed outline with 16 scan chains, and the routed full-size
-GDS. The release 1.0.1 run passed lock, size, placement, structure, bench, design,
-equiv, coverage, crossings, grid, parasitics, corners, power, ir, macros,
-exceptions, constrained, sdc, clocks, electrical, slack, gatesim, routing, drc,
-lvs, rtl, mutants and goals. The buffer ECO stage mends the last hold misses of
-the routed database in two rounds (52 delay buffers, routed incrementally with no
-router violation). The release 1.1 run passed the same 28 checks with one round
-of 10 delay buffers and 2 repeaters, and the project's scripts all pass on it,
-`clock_skew` against the plan's budget included (45.5 ps at SS, 37.6 ps at FF).
-The pending list is empty.
+GDS. Release 1.1 passed 28 checks of sign-off and every project script. The six
+port and crossing faults are mended in the RTL, and every testbench phase passes
+on it, also from random initial state (48 of 48 runs on commit b554346); `make
+test` passed on b554346 (10 of 10 steps).
 
 Open, and weaknesses found on the way:
 
+- Setup at SS in the functional mode misses on the layout of the mended RTL
+  (-44.2 ps, 85 endpoints, -1.77 ns in all), on the queue entries of the ring's
+  read port behind the ingress write decision and the bank arbiter. One attempt
+  so far; the record gives the path and the two mends planned for the next
+  layout.
+- The clocks check fails on the same layout: `u_ingress/port_data[67]` is
+  clocked 117.6 ps before the mean of the core port registers at SS (93.3 ps at
+  TT, 78.8 ps at FF; budget 50.9 ps), and two clock pins of the demapper's
+  sequencer see 65.5 ps of slew at TT (limit 60 ps). `scripts/clock_skew` fails
+  too: core register skew 247.1 ps at SS and 196.0 ps at FF against 50 ps (release
+  1.1: 45.5 and 37.6 ps), and mean insertion 382.9 ps at FF against 360 ps. The
+  tree's latency balance aimed the earliest registers at 429.4 ps against a
+  latest of 545.0 ps at SS on the placement estimate, and the ungated root
+  branch's registers spread 123.5 ps once routed. This is likely the cause of
+  the hold buffers at global route and of the port skew. Not traced further.
+- Global route of that layout inserted 1,634 hold buffers, where release 1.1
+  had 3,280 hold buffers in all and 3,195 of them from the tree stage; the cause
+  was not traced.
+- A symbol-7 result that the tracker takes after the freeing strobe can start a
+  burst (design review M1); the specification states it, and no run sends such
+  an early strobe.
+- No simulation here has delays, so none shows the torn held copy or the torn
+  snapshot read that the crossing mends remove; those rest on structure and on
+  sign-off's crossing check, which takes the AHB reset's direct path into the bus
+  flops on its written reason.
+- A control symbol whose slot a fourth burst of its carrier reuses stays in the
+  demapper's ready set, so the job fails at a read error instead of at the
+  strobe; no run covers it.
+- The hand-off views, the integration notes' figures and the port tables are
+  still release 1.1's; `make handoff` was not run on the new layout.
 - Detailed routing of the release 1.1 run took a third more CPU time than the
   candidate's at nearly equal violation counts; the cause was not looked into.
 - The hold repair margin of 5 ps instead of 15 was tried at global route only
@@ -131,10 +160,34 @@ Open, and weaknesses found on the way:
 - The length of the delay chain on the hclk mux's test leg rests on the first
   chain's measured step, because the timer read no delay for buffers added
   later to a leg that the functional mode holds constant.
-- The hand-off timing differs from sign-off's by up to 0.77 ps (shift SS
-  setup); the differences were not traced path by path.
+- The hand-off timing of release 1.1 differs from sign-off's by up to 0.77 ps
+  (shift SS setup); the differences were not traced path by path.
 - RTL clock gating of the enable registers (measured at -443 um2 in a
   re-synthesis) was not built; release 1.1 met its area target without it.
+
+## Port and crossing mends
+
+Six faults at the ports were found after release 1.1. Each is mended at its
+cause in the RTL, the testbench has a phase for each that fails on the RTL
+before the mend, and the specification states the behaviour
+(`runs/2026-12-25-port-mends.rst` gives the runs before and after):
+
+| Fault | Cause mended | Run that failed before |
+|---|---|---|
+| a claim with a tag that another slot of the carrier holds left the older copy readable | the claim carries its tag, and `btr_ring_tags` retires every slot that holds it, readable or completing | `ring` [same tag, busy], [same tag, ready], [claim, other] |
+| an ending carrier whose freeing strobe had passed took no start at its symbol-0 result | `btr_tracker_carrier` decides the start and the floor update from its state when it takes the result | `multi` [missed strobe], `config` [late end] |
+| control symbols out of order failed the job | `btr_demap` requires every symbol from l0 to l0 + L - 1 to be readable, and a claim of a counted symbol takes it out again | `symbol7` [control order], [control again] |
+| `re_ready` fell while a beat came at every edge | even and odd banks have write buses of their own, so the exponent word needs no cycle, and the first write waits only for reads of its own slot | `bursts` [ingress rate] |
+| an asynchronous assertion of `ahb_hresetn` could tear the held configuration | the assertion reaches staging, CTRL, the requests, the handshakes and the held copy through a two-stage synchronizer; the SDC bounds its fall and sign-off's crossing check verifies the synchronizer | `reset_ahb` (APPLY trials); the crossing check with the port named as a reset |
+| a core reset cleared the held snapshot under an hclk read | the held words have no reset; a synchronized valid flag and the synchronized core reset turn reads to 0 | the register unit bench; `reset_core` [pll reset] for a stopped core clock |
+
+A review of the mends (M1 to M4 in `doc/design_review.rst`) found that the
+write index had to lose its reset and that snapshot reads had to wait for the
+synchronized core reset too, both mended, and that a symbol-7 result taken
+after the freeing strobe can start a burst, which the specification now states.
+The layout placement then showed a new core path from a read port's queue
+through the ingress hold and the bank arbiter (-166.9 ps at placement), which a
+registered busy vector in each read port cut.
 
 ## Release 1.1
 
