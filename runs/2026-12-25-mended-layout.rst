@@ -182,7 +182,7 @@ Run by the same ``make signoff`` on the final database::
    RESULT core       FAIL insertion_mean 571.2 ps skew 247.1 ps over 14268 registers, budget 650 and 50 ps
    RESULT core       FAIL insertion_mean 382.9 ps skew 196.0 ps over 14268 registers, budget 360 and 50 ps
    RESET XCHECK PASS
-   check_pll_access: design 0 violations (its broken cases still running when this was written)
+   PLL ACCESS PASS              (design 0 violations; the narrow-gap and narrow-lane cases fail as they must)
 
 ``clock_skew`` fails at both corners, where release 1.1 read 45.5 and 37.6 ps.
 Its latency table shows the ungated root branch's 5,582 registers spread over
@@ -191,7 +191,8 @@ Its latency table shows the ungated root branch's 5,582 registers spread over
 against a latest of 545.0 ps on the placement estimate, so a group of registers
 was already early before routing; which ones, and why the balance did not delay
 them, was not traced. The early port register ``u_ingress/port_data[67]`` and
-the hold buffers at global route are likely effects of the same spread.
+the hold buffers at global route are likely effects of the same spread. The make
+ended with an error, from sign-off and ``clock_skew``.
 
 Not run
 -------
