@@ -134,17 +134,21 @@ module btr_ring_port
     end
   end
 
+  // The grant only enables the head; which source it takes does not wait for the grant. With the
+  // queue and the request register both empty the head is loaded but not valid.
   always_ff @(posedge clk) begin
-    if (from_queue) begin
-      head_error <= entry_error[read_pointer];
-      head_slot <= entry_slot[read_pointer];
-      head_bank <= entry_bank[read_pointer];
-      head_address <= entry_address[read_pointer];
-    end else if (bypass) begin
-      head_error <= lookup_error;
-      head_slot <= lookup_slot;
-      head_bank <= {request_carrier, request_word[1:0]};
-      head_address <= lookup_address;
+    if (head_load) begin
+      if (queue_count != '0) begin
+        head_error <= entry_error[read_pointer];
+        head_slot <= entry_slot[read_pointer];
+        head_bank <= entry_bank[read_pointer];
+        head_address <= entry_address[read_pointer];
+      end else begin
+        head_error <= lookup_error;
+        head_slot <= lookup_slot;
+        head_bank <= {request_carrier, request_word[1:0]};
+        head_address <= lookup_address;
+      end
     end
   end
 
@@ -167,8 +171,11 @@ module btr_ring_port
     end
   end
 
+  // Every looked-up request is written at the write pointer, so that the entry enables do not wait for
+  // the head's grant. A request that goes straight to the head leaves the pointer where it is, and the
+  // next push writes over that entry.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (request_valid) begin
       entry_error[write_pointer] <= lookup_error;
       entry_slot[write_pointer] <= lookup_slot;
       entry_bank[write_pointer] <= {request_carrier, request_word[1:0]};
