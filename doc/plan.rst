@@ -481,7 +481,21 @@ buffers below the root, and builds each gate's subtree and the ungated registers
 tree separately. Each of these is balanced within itself, but not against the
 others. On route 2 the branch means at SS lay between 463 ps and 550 ps and the
 registers spread over 125 ps, because the demapper's registers cover most of the
-die and its subtree is the deepest.
+die and its subtree is the deepest. In the layout of 60625c0 the gates' own tree
+reached the demapper's gate, 29 um from the root buffer, over two buffers and
+nets of 143, 70 and 243 um of routed wire, and that branch came about 100 ps
+after the registers' tree at sign-off. Each top-level gate therefore takes its
+clock from a BUFx24 of its own beside the root buffer, with a further BUFx24
+every 60 um on the way to it, and the buffers of the gates' tree are taken off.
+The SRAMs' own gates stay on the register tree (below).
+
+The leaf sizes and the balance read the parasitics of a global route of the
+placed design, not the placement estimate. On the placed tree of 60625c0 the
+estimate read the means of the gated branches and of the ungated registers
+within 7 ps of each other, while its global route read the demapper's branch
+latest (mean 671.5 ps at SS against 592.3 to 626.2 ps for the other gated
+branches), as sign-off did on the routed database. Each edit is routed
+incrementally before the next reading.
 
 The tree builder characterizes a single buffer and so puts a BUFx24 on every
 leaf, although the median leaf drives about 14 fF. Before the balance each leaf
@@ -489,7 +503,10 @@ buffer takes the smallest of BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24
 that keeps the slew at its sinks within 45 ps at SS on the placement estimate
 (``flow/clock_leaf_size.tcl``), once the tree builder's dummy loads, which only
 even out leaf loads for its own balance, are taken off. On the candidate's placement that gave 312 BUFx4f
-and 506 BUFx6f among 829 leaves and took the leaves from 363 to 105 um2.
+and 506 BUFx6f among 829 leaves and took the leaves from 363 to 105 um2. A leaf
+whose sinks are still over 45 ps on the global route then takes the next size,
+in up to three passes: in the layout of 60625c0 two sinks of a leaf sized on
+the estimate alone had 75.6 ps at SS after routing.
 
 The spread is why we balance the core tree after it is built (``flow/cts_balance.tcl``).
 The clock mux's AO21 first gets two BUFx24 beside it, one for every tree cell
@@ -501,7 +518,10 @@ LVT like the tree) go in ahead of tree cells from the root down. Each cell gets
 as many as the latest sink below it allows at both corners, counting 30 ps a
 buffer at SS and 18 ps at FF, which is the most one added in the first trials,
 so that no branch overshoots. The target is the latest register arrival, and
-four rounds bring every register to within about two buffers of it. Balancing at
+four rounds bring every register to within about two buffers of it. A cell that
+drives both tree cells and sinks is held back by its latest child, so each of
+its own sinks then takes the buffers that it lacks by itself; in the layout of
+60625c0 one port register left so was 117.6 ps ahead of the port registers' mean. Balancing at
 SS alone left 56 ps of register spread at FF, since the long wires of the
 demapper's subtree do not speed up with the cells, so both corners are aimed at.
 

@@ -100,3 +100,53 @@ puts [format "Clock leaves: %d leaf buffers sized for %s ps of slew at SS, %.1f 
 dict for {name count} $resized {
   puts "Clock leaves: $count $name"
 }
+
+# The placement estimate reads a leaf's wire without its detours: in the layout of 60625c0 two sinks
+# of a leaf sized for 45 ps on the estimate had 75.6 ps at SS after routing. The design is now routed
+# globally (clock_parasitics_begin, cts_post.tcl), and each leaf whose sinks are still over the limit on
+# the global route's parasitics takes the next size, in up to three passes.
+clock_parasitics_begin
+foreach pass {1 2 3} {
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set index [lsearch -exact $leaf_masters [$inst getMaster]]
+    if {$index < 0 || $index == [llength $leaf_masters] - 1} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]] || [string match clkbal_* [$load getName]]} {
+        set leaf 0
+        break
+      }
+      set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$leaf && $worst > $leaf_limit} {
+      lappend over [list $inst [lindex $leaf_masters [expr {$index + 1}]]]
+    }
+  }
+  puts "Clock leaves: pass $pass on the global route, [llength $over] leaves over $leaf_limit ps take the next size"
+  if {![llength $over]} {
+    break
+  }
+  foreach entry $over {
+    lassign $entry inst master
+    $inst swapMaster $master
+  }
+  clock_parasitics_update
+}

@@ -3,8 +3,9 @@
 # in their means and up to 125 ps across the registers, which cost some 9,000 hold buffers. Delay
 # buffers are put ahead of tree cells from the root down, each node getting what its latest sink allows,
 # until the registers' latest arrival is reached within one buffer's delay. SRAM clock pins are aimed
-# earlier by a planned offset. Arrivals are taken from the placement estimate, which read the branch
-# means within 35 ps of sign-off's extraction on the routed database, with the same offsets.
+# earlier by a planned offset. Arrivals are taken from a global route of the placed design
+# (clock_parasitics_update, cts_post.tcl), since the placement estimate missed the detours of the
+# long wires to the top-level clock gates.
 
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster $::env(LUNDY_BALANCE_CELL)]
@@ -69,7 +70,7 @@ proc build_tree {block sram_offset} {
       if {$driver eq "" || [tree_input $driver] eq ""} {
         continue
       }
-      dict lappend ::tree_sinks [$driver getName] [list $pin $offset $kind]
+      dict lappend ::tree_sinks [$driver getName] [list $pin $offset $kind $iterm]
       set node $driver
       while {![dict exists $::tree_parent [$node getName]]} {
         set input [tree_input $node]
@@ -99,8 +100,11 @@ proc latest_below {node} {
   if {[dict exists $::tree_sinks $node]} {
     foreach entry [dict get $::tree_sinks $node] {
       lassign $entry pin offset
-      set slow [expr {max($slow, [get_property $pin arrival_max_rise] + $offset)}]
-      set fast [expr {max($fast, [get_property $pin arrival_min_rise] + $offset * $::fast_scale)}]
+      set pin_slow [expr {[get_property $pin arrival_max_rise] + $offset}]
+      set pin_fast [expr {[get_property $pin arrival_min_rise] + $offset * $::fast_scale}]
+      dict set ::sink_latest $pin [list $pin_slow $pin_fast]
+      set slow [expr {max($slow, $pin_slow)}]
+      set fast [expr {max($fast, $pin_fast)}]
     }
   }
   if {[dict exists $::tree_children $node]} {
@@ -136,7 +140,30 @@ proc insert_delay {block master node count} {
   $input connect $net
 }
 
-# Top-down: each node takes the delay that its latest sink leaves at both corners, in whole buffers
+# Delay buffers ahead of one sink's clock pin, beside its cell
+proc insert_sink_delay {block master iterm count} {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_count
+    set name "clkbal_$::balance_count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Top-down: each node takes the delay that its latest sink leaves at both corners, in whole buffers.
+# A node that drives tree cells and sinks as well (the tree builder left some registers on the nets
+# between its levels) is held back by its latest child, so each of its own sinks takes what it lacks
+# by itself: in the layout of 60625c0 a port register left so was 117.6 ps ahead of the port mean.
 proc balance_node {block master node added target} {
   lassign [dict get $::latest $node] slow fast
   lassign $added added_slow added_fast
@@ -147,6 +174,19 @@ proc balance_node {block master node added target} {
     insert_delay $block $master $node $count
     set added [list [expr {$added_slow + $count * $::step_slow}] [expr {$added_fast + $count * $::step_fast}]]
     incr ::balance_nodes
+  }
+  if {[dict exists $::tree_children $node] && [dict exists $::tree_sinks $node]} {
+    lassign $added added_slow added_fast
+    foreach entry [dict get $::tree_sinks $node] {
+      lassign $entry pin offset kind iterm
+      lassign [dict get $::sink_latest $pin] pin_slow pin_fast
+      set pin_count [expr {int(floor(min(($target_slow - $pin_slow - $added_slow) / $::step_slow,
+                                         ($target_fast - $pin_fast - $added_fast) / $::step_fast)))}]
+      if {$pin_count > 0} {
+        insert_sink_delay $block $master $iterm $pin_count
+        incr ::balance_sinks
+      }
+    }
   }
   if {[dict exists $::tree_children $node]} {
     foreach child [dict get $::tree_children $node] {
@@ -192,8 +232,6 @@ proc report_balance {title} {
 }
 
 set ::balance_count 0
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 build_tree $block $sram_offset
 if {$::tree_root eq ""} {
   error "Clock balance: no root found for the core clock"
@@ -235,9 +273,110 @@ foreach buffer [list $root_buffer $forward_buffer] net [list $root_out $forward_
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-estimate_parasitics -placement
+clock_parasitics_update
 build_tree $block $sram_offset
 puts "Clock balance: [llength [dict get $::tree_children ""]] tree cells moved behind the root buffer"
+
+# Clock gates fed from the root
+# The tree builder gave the top-level clock gates a small tree of their own. In the layout of 60625c0
+# the demapper's gate, 29 um from the root buffer, was reached over two buffers and three nets of 143,
+# 70 and 243 um of routed wire. Each gate whose clock comes from the root through buffers only now takes
+# it from a buffer of its own beside the root buffer, with a repeater every LUNDY_GATE_FEED_SPAN um on
+# the way. Buffers of the old gate tree that are left without loads are taken off. The SRAMs' own gates,
+# which drive nothing but a macro, stay where cts_post.tcl put them.
+proc top_gate {node} {
+  set parent [dict get $::tree_parent $node]
+  while {$parent ne ""} {
+    if {[regexp {^ICG} [[[[ord::get_db_block] findInst $parent] getMaster] getName]]} {
+      return 0
+    }
+    set parent [dict get $::tree_parent $parent]
+  }
+  return 1
+}
+proc macro_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+set feed_span [expr {$::env(LUNDY_GATE_FEED_SPAN) * [$block getDbUnitsPerMicron]}]
+lassign [$root_buffer getLocation] root_x root_y
+set feeds 0
+foreach node [dict keys $::tree_parent] {
+  set gate [$block findInst $node]
+  if {![regexp {^ICG} [[$gate getMaster] getName]] || ![top_gate $node] || [macro_gate $gate]} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set length [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+  set stages [expr {1 + int($length / $feed_span)}]
+  set net $root_out
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    # Along the x leg first, then the y leg
+    set along [expr {double($length) * $stage / $stages}]
+    set dx [expr {abs($gate_x - $root_x)}]
+    if {$along <= $dx} {
+      set x [expr {$root_x + ($gate_x >= $root_x ? 1 : -1) * $along}]
+      set y $root_y
+    } else {
+      set x $gate_x
+      set y [expr {$root_y + ($gate_y >= $root_y ? 1 : -1) * ($along - $dx)}]
+    }
+    incr feeds
+    set name "clkfeed_$feeds"
+    set buffer [odb::dbInst_create $block $root_master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $net
+  puts [format "Clock balance: gate %s fed from the root over %d buffers, %.0f um" $node $stages \
+    [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clkbal)_} [$inst getName]] || [$inst getName] in {clkbal_root clkbal_forward}} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$out ne "NULL"} {
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$out getBTerms]]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "Clock balance: $feeds feed buffers, $removed buffers of the gate tree taken off"
+clock_parasitics_update
+build_tree $block $sram_offset
 
 lassign [report_balance "before"] slow_values fast_values
 set target {}
@@ -248,18 +387,20 @@ foreach values [list $slow_values $fast_values] {
 # The steps are the least delay a buffer adds at each corner, so that no node overshoots either target
 foreach round {1 2 3 4} {
   set ::balance_nodes 0
+  set ::balance_sinks 0
   set ::latest [dict create]
+  set ::sink_latest [dict create]
   foreach top [dict get $::tree_children ""] {
     latest_below $top
   }
   foreach top [dict get $::tree_children ""] {
     balance_node $block $balance_master $top {0.0 0.0} $target
   }
-  estimate_parasitics -placement
+  clock_parasitics_update
   build_tree $block $sram_offset
-  report_balance [format "round %d, targets %.1f and %.1f ps, %d nodes delayed, %d buffers in all" \
-    $round {*}$target $::balance_nodes $::balance_count]
-  if {$::balance_nodes == 0} {
+  report_balance [format "round %d, targets %.1f and %.1f ps, %d nodes and %d sinks delayed, %d buffers in all" \
+    $round {*}$target $::balance_nodes $::balance_sinks $::balance_count]
+  if {$::balance_nodes == 0 && $::balance_sinks == 0} {
     break
   }
 }

@@ -158,6 +158,31 @@ foreach entry $::forwarded_clock_pins {
 }
 
 # Latency balance of the core tree, before the port budgets are measured from it
+# The leaf sizes and the balance read the parasitics of a global route. In the layout of 60625c0 the
+# placement estimate read the branches behind the top-level clock gates alike, while the routed wires
+# to those gates took detours and the demapper's branch came 100 ps after the registers' tree at
+# sign-off; a global route of that placed tree read the demapper's branch latest as well (mean 671.5 ps
+# at SS against 592.3 to 626.2 ps for the other gated branches). Edits between two readings are routed
+# incrementally.
+proc clock_parasitics_begin {} {
+  # The stage's environment lacks the routing layers that the platform's router settings read
+  lassign [split $::env(LUNDY_ROUTING_LAYERS) -] ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+  set ::env(MIN_CLK_ROUTING_LAYER) [lindex [split $::env(LUNDY_CLOCK_ROUTING_LAYERS) -] 0]
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+proc clock_parasitics_update {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+proc clock_parasitics_end {} {
+  global_route -end_incremental
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
 source [file join [file dirname [info script]] cts_balance.tcl]
@@ -167,10 +192,14 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 scan_restitch $block
 
 # Port budgets follow the built tree, so the constraints are read again
+# The repair reads the same parasitics as the balance: on the placement estimate the gated branches
+# that the balance aimed on the global route stand apart again, and the first trial of this tree,
+# repaired on the estimate, read -128.9 ps of setup at the demapper's op_y registers.
 set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)
-estimate_parasitics -placement
+clock_parasitics_update
 repair_timing_helper
+clock_parasitics_end
 
 # Clock mux inputs
 # Each clock mux is an AND-OR of its two clocks. Its inverted select and its gated test clock reach the

@@ -25,3 +25,8 @@ export LUNDY_SRAM_GATE_CELL = ICGx5_ASAP7_75t_L
 # Leaf buffer sizes, smallest first, and their slew limit at SS in ps (clock_leaf_size.tcl)
 export LUNDY_LEAF_SIZES = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export LUNDY_LEAF_SLEW = 45
+# Span between the repeaters that feed a top-level clock gate from the root, in um (cts_balance.tcl)
+export LUNDY_GATE_FEED_SPAN = 60
+# Routing layers for the global route that the leaf sizes and the balance read (cts_post.tcl)
+export LUNDY_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export LUNDY_CLOCK_ROUTING_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
