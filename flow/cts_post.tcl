@@ -178,10 +178,10 @@ proc clock_parasitics_update {} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+# The last reading ends the incremental mode, as the flow's global-route stage does before its repair
 proc clock_parasitics_end {} {
   global_route -end_incremental
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
@@ -197,9 +197,10 @@ scan_restitch $block
 # repaired on the estimate, read -128.9 ps of setup at the demapper's op_y registers.
 set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)
-clock_parasitics_update
-repair_timing_helper
 clock_parasitics_end
+repair_timing_helper
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 
 # Clock mux inputs
 # Each clock mux is an AND-OR of its two clocks. Its inverted select and its gated test clock reach the
