@@ -192,15 +192,17 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 scan_restitch $block
 
 # Port budgets follow the built tree, so the constraints are read again
-# The repair reads the same parasitics as the balance: on the placement estimate the gated branches
-# that the balance aimed on the global route stand apart again, and the first trial of this tree,
-# repaired on the estimate, read -128.9 ps of setup at the demapper's op_y registers.
+# The repair reads the placement estimate. On it the gated branches that the balance aimed on the
+# global route stand apart again (the first trial of this tree read -128.9 ps of setup at the
+# demapper's op_y registers), and the global-route stage repairs again on its own parasitics. A repair
+# on the global route's parasitics stopped here with EST-0104 (inconsistent parasitics state), both
+# inside the router's incremental mode and after it.
 set ::clock_tree_built 1
 read_sdc $::env(LUNDY_SDC)
 clock_parasitics_end
-repair_timing_helper
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+repair_timing_helper
 
 # Clock mux inputs
 # Each clock mux is an AND-OR of its two clocks. Its inverted select and its gated test clock reach the
