@@ -27,7 +27,7 @@ proc view_log {mode corner step round} {
 # the result is routed (shift at FF, -5.00 ps on an ingress input). Each round after the first mends
 # what the reports of the last one show, on the routed result of that round.
 set views {
-  {func slow {slew setup hold}} {func fast {slew hold}} {func typical hold}
+  {func slow {slew skew setup hold}} {func fast {slew hold}} {func typical hold}
   {shift typical hold} {shift slow hold} {shift fast hold}
   {capture slow hold} {capture fast hold}
 }

@@ -147,6 +147,45 @@ if {"slew" in $actions} {
   }
 }
 
+# Setup: a delay buffer ahead of the clock pin of each register that still misses setup at the slow
+# corner after the threshold swaps, where every path that the register launches keeps the buffer's
+# delay and the spare, and its own hold at the slow corner keeps twice the spare. In the layout of
+# 213312b one product bit of the demapper's multiplier missed by 3.1 ps after the swaps.
+set skew_master BUFx2_ASAP7_75t_L
+set skew_delay 30
+if {"skew" in $actions} {
+  set skewed 0
+  foreach endpoint [failing max 0] {
+    set pin [one_pin $endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {[llength $clock] != 1} {
+      puts "ECO: setup at $endpoint, no clock pin to delay"
+      continue
+    }
+    set launched 1e9
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      set launched [expr {min($launched, [get_property $out slack_max])}]
+    }
+    set own_hold [end_slack $pin min]
+    if {$launched < $skew_delay + $setup_spare || $own_hold < 2 * $setup_spare} {
+      puts [format "ECO: setup at %s, clock not delayed: launched paths %.1f ps, own hold %.1f ps" \
+        $endpoint $launched $own_hold]
+      continue
+    }
+    set index [llength [concat $edits $new_edits]]
+    set edit [list buffer [get_full_name $clock] $skew_master ${::eco_prefix}${index}_]
+    apply_edit $edit
+    lappend new_edits $edit
+    incr skewed
+    puts [format "ECO: setup at %s, a buffer ahead of its clock pin, slack now %.2f ps" $endpoint [end_slack $pin max]]
+  }
+  puts "ECO: $skewed clock pins delayed for setup"
+}
+
 # Setup: endpoints without the spare at the slow corner take no hold buffer, written by the func slow
 # view, which every other view reads
 set barred_file $::env(LUNDY_ECO_SETUP_BARRED)
