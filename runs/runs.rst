@@ -293,3 +293,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 14,826
+   * - Second layout of the mended RTL (``runs/2026-12-25-clock-tree-layout.rst``)
+     - clean clone of 1063f99, flow commits to d73fa48 pulled before the tree stage, empty build folder
+     - whole flow to GDS, sign-off and the project's scripts: SIGNOFF FAIL, 27 checks passed, clocks failed (one clock pin at 72.0 ps of slew at TT)
+     - +1.87 (SS, extracted)
+     - 0.0
+     - +5.01 func (FF), +4.29 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 14,799

@@ -14,26 +14,27 @@ own Tcl hooks. The design is one flat level, so its flat timing is the level's
 own timing.
 
 **The current RTL is not signed off; release 1.1 is.** The RTL now carries the
-mends of six faults at the ports (*Port and crossing mends* below). Its one
-layout, `make finish` and then `make signoff SIGNOFF_ARGS="--record -j 14"` from
-an empty build folder (`runs/2026-12-25-mended-layout.rst`, layout of commit
-60625c0), gives SIGNOFF FAIL with 26 checks passed and two failed: slack (setup
-at SS in the functional mode, -44.2 ps on 85 queue entries of the ring's read
-port) and clocks (one ingress port register 117.6 ps early against the 50.9 ps
-port budget, and 65.5 ps of slew against 60 ps on two clock pins at TT). The
-locked pending list takes no row for them, so they stand in the README and the
-run record. Release 1.1 (git tag `release-1.1`)
-is the last signed-off release, by one whole `make signoff SIGNOFF_ARGS="--record
--j 10"` from a clean clone of commit 1cc8057 (`runs/2026-12-25-release-1.1.rst`),
-which gave SIGNOFF PASS with 28 checks and passed every project script; its
-release run on a clean checkout of the tag gave SIGNOFF PASS with all 19
-recorded figures equal. Releases 1.0 and 1.0.1 keep their tags, `release-1.0`
-and `release-1.0.1`.
+mends of six faults at the ports (*Port and crossing mends* below). Its second
+layout (`runs/2026-12-25-clock-tree-layout.rst`: `make finish` from an empty
+build folder in a clean clone of commit 1063f99, which took the flow commits up
+to d73fa48 before the stages that they change ran, then `signoff run
+signoff/lundy_btr.toml --record -j 14` with the project's scripts beside it)
+gives SIGNOFF FAIL with 27 checks passed and one failed: clocks, on a single
+clock pin, `u_ring/u_bank_1/demap_valid`, with 72.0 ps of slew at TT against
+60 ps. Setup, hold, port skew and every other check pass. The locked pending
+list takes no row for it, so it stands here and in the run record. Release 1.1
+(git tag `release-1.1`) is the last signed-off release, by one whole `make
+signoff SIGNOFF_ARGS="--record -j 10"` from a clean clone of commit 1cc8057
+(`runs/2026-12-25-release-1.1.rst`), which gave SIGNOFF PASS with 28 checks and
+passed every project script; its release run on a clean checkout of the tag
+gave SIGNOFF PASS with all 19 recorded figures equal. Releases 1.0 and 1.0.1
+keep their tags, `release-1.0` and `release-1.0.1`.
 
 ![Routed lundy_btr](doc/images/layout.png)
 
 The picture is drawn by `scripts/layout_picture` from the routed database of
-the layout of the mended RTL (commit 60625c0), which is not signed off.
+the second layout of the mended RTL (flow at commit d73fa48), which is not
+signed off.
 It leaves out the filler, tap and decap cells and the power grid. Standard cells
 are coloured by top-level unit, and the clock-tree, hold and repair buffers at
 the top level are grey. The 16 ring banks stand in two rows of eight in the west,
@@ -70,33 +71,33 @@ as fixed figures, so a later netlist changes only the utilization.
 
 ## Targets
 
-Figures come from the layout of the mended RTL (`runs/2026-12-25-mended-layout.rst`,
-commit 60625c0, sign-off on the database of `make finish` in the same make as the
-project's scripts). Its figures are in `runs/signoff.csv`. Bench figures come
-from the same run's bench check. Sign-off gave SIGNOFF FAIL with 26 checks
-passed and two failed, slack and clocks.
+Figures come from the second layout of the mended RTL
+(`runs/2026-12-25-clock-tree-layout.rst`, RTL of 1063f99, flow of d73fa48,
+sign-off and the project's scripts on the database of `make finish`). Its
+figures are in `runs/signoff.csv`. Bench figures come from the same run's bench
+check. Sign-off gave SIGNOFF FAIL with 27 checks passed and one failed, clocks.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | -44.2 ps (estimate), 85 endpoints of the read port's queue | missed |
-| hold, func, SS, TT and FF | slack >= 0 | +25.5, +15.8 and +4.70 ps (estimate) | met |
-| hold, shift mode, SS, TT and FF | slack >= 0 | +22.7, +15.8 and +5.31 ps (estimate) | met |
-| hold, capture configuration, SS and FF | slack >= 0 | +22.7 and +5.3 ps (estimate), 0 endpoints below 0 (`scripts/capture_sta`) | met |
+| core clock, setup at SS with OCV, func | 983.04 MHz, slack >= 0 | +1.87 ps (estimate) | met |
+| hold, func, SS, TT and FF | slack >= 0 | +26.4, +14.9 and +5.01 ps (estimate) | met |
+| hold, shift mode, SS, TT and FF | slack >= 0 | +23.6, +14.9 and +4.29 ps (estimate) | met |
+| hold, capture configuration, SS and FF | slack >= 0 | +23.6 and +4.3 ps (estimate), 0 endpoints below 0 (`scripts/capture_sta`) | met |
 | hclk, setup at SS | 400 MHz, slack >= 0 | met | met |
-| port registers against the mean | 5% of the period | core 117.6 ps of 50.9 ps at SS on `u_ingress/port_data[67]` (1 of 425 registers over), hclk within | missed |
-| clock-pin slew at TT | 60 ps | 65.5 ps on 2 of 14,499 pins (`u_demap` sequencer) | missed |
-| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 247.1 ps at SS and 196.0 ps at FF, insertion 571.2 and 382.9 ps (`scripts/clock_skew`) | missed |
+| port registers against the mean | 5% of the period | core 19.7 ps of 50.9 ps at SS, hclk 8.5 ps of 125 ps | met |
+| clock-pin slew at TT | 60 ps | 72.0 ps on 1 of 14,499 pins (`u_ring/u_bank_1/demap_valid`) | missed |
+| core clock tree, plan's budget | skew 50 ps, insertion 650 ps at SS and 360 ps at FF | skew 77.0 ps at SS and 74.6 ps at FF, insertion 564.6 and 376.9 ps (`scripts/clock_skew`) | missed |
 | slew, capacitance | Liberty, 0.32 ns | met | met |
 | RTL check | every register proved | passed: 46,569 of 46,621 compare points proved, 52 (multiplier products) on 20,000 random cycles | met |
-| SLVT share | at most 32% of cells | 25.3% of 113,571 cells (`scripts/check_targets`) | met |
+| SLVT share | at most 32% of cells | 26.1% of 112,792 cells (`scripts/check_targets`) | met |
 | outline | at most 94,898.8 um2 | 389.664 x 243.540 um, 94,898.8 um2 | met |
-| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.25%, VSS 1.85%, VDDA 0.39% (estimate) | met |
+| static IR drop | 3% VDD and VSS, 2% VDDA | VDD 1.60%, VSS 1.89%, VDDA 0.39% (estimate) | met |
 | PLL keep-out | no instance, no signal wire but to its pins | none (`scripts/check_targets`, `scripts/check_pll_access`) | met |
 | routing, DRC, LVS | no violation | none | met |
 | read-port latency, uncontended, farthest bank | at most 7 cycles | 6 cycles (bench) | met |
 | 24 candidates scaled to 64 ACS units | at most 2,000 cycles | 4,621 at 16 units, 1,155 scaled (bench) | met |
-| power on the workload at SS | none | 69.9 mW (estimate) | |
-| size | about 50,000 cells (estimate) | 113,230 cells after synthesis at 16 ACS units, 14,826 um2 of cells after layout | |
+| power on the workload at SS | none | 70.2 mW (estimate) | |
+| size | about 50,000 cells (estimate) | 113,067 cells after synthesis at 16 ACS units, 14,798.8 um2 of cells after layout | |
 
 A figure marked as an estimate rests on the SRAMs' typical-only Liberty views
 (every setup and hold figure includes paths through an SRAM) or on the SRAM
@@ -117,29 +118,27 @@ the three modes with every crossing exception named by its endpoints, the L
 floorplan at its fixed outline with 16 scan chains, and the routed full-size
 GDS. Release 1.1 passed 28 checks of sign-off and every project script. The six
 port and crossing faults are mended in the RTL, and every testbench phase passes
-on it, also from random initial state (48 of 48 runs on commit b554346); `make
-test` passed on b554346 (10 of 10 steps).
+on it, also from random initial state (48 of 48 runs on commits b554346 and
+213312b); `make test` passed on e3810dc (10 of 10 steps, 1,725 s), whose RTL and
+checks are those of the second layout (later commits change only the clock-tree
+and ECO stages, which `make test` does not run, and documents).
 
 Open, and weaknesses found on the way:
 
-- Setup at SS in the functional mode misses on the layout of the mended RTL
-  (-44.2 ps, 85 endpoints, -1.77 ns in all), on the queue entries of the ring's
-  read port behind the ingress write decision and the bank arbiter. One attempt
-  so far; the record gives the path and the two mends planned for the next
-  layout.
-- The clocks check fails on the same layout: `u_ingress/port_data[67]` is
-  clocked 117.6 ps before the mean of the core port registers at SS (93.3 ps at
-  TT, 78.8 ps at FF; budget 50.9 ps), and two clock pins of the demapper's
-  sequencer see 65.5 ps of slew at TT (limit 60 ps). `scripts/clock_skew` fails
-  too: core register skew 247.1 ps at SS and 196.0 ps at FF against 50 ps (release
-  1.1: 45.5 and 37.6 ps), and mean insertion 382.9 ps at FF against 360 ps. The
-  tree's latency balance aimed the earliest registers at 429.4 ps against a
-  latest of 545.0 ps at SS on the placement estimate, and the ungated root
-  branch's registers spread 123.5 ps once routed. This is likely the cause of
-  the hold buffers at global route and of the port skew. Not traced further.
-- Global route of that layout inserted 1,634 hold buffers, where release 1.1
-  had 3,280 hold buffers in all and 3,195 of them from the tree stage; the cause
-  was not traced.
+- The clocks check fails on one clock pin: `u_ring/u_bank_1/demap_valid` sees
+  72.0 ps of slew at TT (limit 60 ps). The register stands about 40 um from the
+  other 13 sinks of its leaf, whose net is routed on M2 and M3 only; neither the
+  leaf sizing on the global route nor the buffer ECO has a rule that catches a
+  single far sink. Two layouts so far have missed the clock-pin slew (two pins,
+  then one).
+- `scripts/clock_skew` fails the plan's budget: core register skew 77.0 ps at SS
+  and 74.6 ps at FF against 50 ps, and mean insertion 376.9 ps at FF against
+  360 ps (release 1.1: 45.5 and 37.6 ps, 324.5 ps). The top-level clock gates
+  now take their clock from feed buffers beside the root, and the leaf sizes and
+  the balance read a global route (`flow/cts_balance.tcl`), which brought the
+  skew down from 247.1 and 196.0 ps in the first layout of the mended RTL. The
+  tree stage's own repair still reads the placement estimate, since on the
+  global route's parasitics it stopped with EST-0104.
 - A symbol-7 result that the tracker takes after the freeing strobe can start a
   burst (design review M1); the specification states it, and no run sends such
   an early strobe.
@@ -187,7 +186,11 @@ synchronized core reset too, both mended, and that a symbol-7 result taken
 after the freeing strobe can start a burst, which the specification now states.
 The layout placement then showed a new core path from a read port's queue
 through the ingress hold and the bank arbiter (-166.9 ps at placement), which a
-registered busy vector in each read port cut.
+registered busy vector in each read port cut. The layout of 60625c0 then missed
+setup at SS by 44.2 ps on the read port's queue entries, behind the ingress
+write decision and the bank arbiter; since commit 1063f99 the port writes an
+entry for every looked-up request and picks its head's source without the grant,
+so no entry enable waits for the arbitration (read latency unchanged).
 
 ## Release 1.1
 
