@@ -26,8 +26,9 @@ proc view_log {mode corner step round} {
 # that register's arrival by a few ps, so a port path that the views left at the target can miss once
 # the result is routed (shift at FF, -5.00 ps on an ingress input). Each round after the first mends
 # what the reports of the last one show, on the routed result of that round.
+# The typical view's clock-pin slew step comes first, so that the later views time its buffers.
 set views {
-  {func slow {slew skew setup hold}} {func fast {slew hold}} {func typical hold}
+  {func typical clock_slew} {func slow {slew skew setup hold}} {func fast {slew hold}} {func typical hold}
   {shift typical hold} {shift slow hold} {shift fast hold}
   {capture slow hold} {capture fast hold}
 }
@@ -94,6 +95,14 @@ for {set round 1} {$round <= $most_rounds} {incr round} {
     }
     if {$hold < 0 || $slew_pins > 0} {
       set clean 0
+    }
+    if {$corner eq "typical"} {
+      if {![regexp {, ([0-9]+) clock pins over} $line -> clock_pins]} {
+        error "ECO: no clock-pin slew figure in: $line"
+      }
+      if {$clock_pins > 0} {
+        set clean 0
+      }
     }
   }
   if {$clean} {

@@ -86,7 +86,34 @@ proc slew_pins {} {
   }
   return [lsort -unique $pins]
 }
-puts "ECO view $mode $corner: before setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins"
+# Clock-pin slew: sign-off's clock check holds the clock pins of the registers and clock gates (not the
+# macros') to 60 ps at the typical corner. This step buffers only the pins over it, less 2 ps for
+# rounding: a buffer costs its own delay in the clock's skew, and an untouched net keeps its
+# extraction, while a pin that the routed edits push over is mended by the next round. With 10 ps of
+# margin a trial layout of the mended RTL buffered a synchronizer flop at 54.4 ps, 126 um from its hclk
+# leaf, and the buffer put it 29 ps later at SS, the hclk registers' skew going from 22.6 to 51.8 ps.
+set clock_slew_limit 60
+set clock_slew_margin 2
+proc clock_slew_pins {threshold} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $threshold} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+proc clock_slew_figure {} {
+  if {$::corner ne "typical"} {
+    return ""
+  }
+  return ", [llength [clock_slew_pins $::clock_slew_limit]] clock pins over $::clock_slew_limit ps"
+}
+puts "ECO view $mode $corner: before setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins[clock_slew_figure]"
 
 # Margins: slew in ps below the limit that a net's loads must keep, slack in ps that a buffered
 # endpoint must reach for hold and keep for setup at the slow corner, and the most buffers an endpoint takes
@@ -145,6 +172,28 @@ if {"slew" in $actions} {
     lappend new_edits $edit
     puts "ECO: slew on $net, a repeater ahead of [llength $far] loads"
   }
+}
+
+# Clock-pin slew: a buffer beside each register or clock gate whose clock pin is over the limit at the
+# typical corner, so that the long wire ends at the buffer's input, which the check does
+# not judge. In the layout of d73fa48 a register 40 um from the other 13 loads of its leaf buffer had
+# 72.0 ps where they had 32 ps; a buffer beside it moved the register's clock arrival by less than 9 ps
+# at every corner, timed with the new net's pin loads only, since it has no parasitics here.
+set clock_slew_master BUFx2_ASAP7_75t_L
+if {"clock_slew" in $actions} {
+  set buffered 0
+  foreach name [clock_slew_pins [expr {$clock_slew_limit - $clock_slew_margin}]] {
+    set pin [one_pin $name]
+    set before [get_property $pin slew_max]
+    set index [llength [concat $edits $new_edits]]
+    set edit [list buffer $name $clock_slew_master ${::eco_prefix}${index}_]
+    apply_edit $edit
+    lappend new_edits $edit
+    incr buffered
+    puts [format "ECO: clock slew %.1f ps at %s, a buffer beside it, now %.1f ps" $before $name \
+      [get_property [one_pin $name] slew_max]]
+  }
+  puts "ECO: $buffered clock pins buffered for slew"
 }
 
 # Setup: a delay buffer ahead of the clock pin of each register that still misses setup at the slow
@@ -229,7 +278,7 @@ if {"hold" in $actions} {
   }
   puts "ECO: $inserted hold buffers, [llength $unmended] endpoints still below 0 or barred: [lrange $unmended 0 9]"
 }
-puts "ECO view $mode $corner: after setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins"
+puts "ECO view $mode $corner: after setup [worst max] ps, hold [worst min] ps, [llength [slew_pins]] slew pins[clock_slew_figure]"
 
 if {$edits_file ne ""} {
   set stream [open $edits_file a]

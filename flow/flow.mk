@@ -55,8 +55,9 @@ route: grt
 eco: route
 	FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco.tcl) flow/stage.sh eco route flow/eco.tcl flow/eco_view.tcl flow/eco_apply.tcl -- run
 
-# Delay buffers on the hold misses and larger drivers on the slew misses that the swaps left, placed
-# and routed incrementally on the routed database (flow/eco_buffers.tcl); it writes 5_route.odb
+# Delay buffers on the hold misses, repeaters on the slew misses and buffers beside clock pins over the
+# clock-pin slew limit that the swaps left, placed and routed incrementally on the routed database
+# (flow/eco_buffers.tcl); it writes 5_route.odb
 ecobuf: eco
 	FLOW_CORES=12 FLOW_OVERRIDES=RUN_SCRIPT=$(abspath flow/eco_buffers.tcl) flow/stage.sh ecobuf eco \
 	  flow/eco_buffers.tcl flow/eco_buffers_view.tcl flow/eco_buffers_apply.tcl -- run
