@@ -882,7 +882,9 @@ Where requests meet
    * - A burst of wrong length, a ``re_first`` inside an open burst, a symbol
        above 13, or no subframe yet
      - Rejected and counted as in RE ingress. An accepted ``re_first`` has already
-       reused the oldest slot.
+       reused the oldest slot. ``re_ready`` can fall soon after a ``re_first``
+       inside an open burst: for two edges after one, and for at most two edges
+       for each such ``re_first`` when several come close together.
    * - Symbols out of order
      - Each burst is stored under its own tag. The demapper waits for its
        symbols in any order. A burst of subframe s that arrives after the
