@@ -302,3 +302,21 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 14,799
+   * - Clock-pin slew buffers on the second layout (``runs/2026-12-26-clock-pin-slew.rst``)
+     - clean clone of 6282b96 (earlier build machine; flow of f8865f9 with a 10 ps clock-pin margin) on a copy of the second layout's build folder (netlist to eco up to date)
+     - buffer ECO, finish, ``make signoff``: SIGNOFF PASS, 28 checks; ``scripts/clock_skew`` fails (core 82.7 ps, hclk 51.8 ps at SS)
+     - +1.87 (SS, extracted)
+     - 0.0
+     - +5.01 func (FF), +4.29 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 14,799
+   * - Clock-pin slew buffers within the limit only (``runs/2026-12-26-clock-pin-slew-2.rst``)
+     - clean clone of 5ad7edc (earlier build machine; flow of f8865f9 but for one comment) on a copy of the second layout's flow folder (netlist to eco up to date)
+     - buffer ECO, finish, ``make signoff``: SIGNOFF PASS, 28 checks; ``scripts/clock_skew`` fails on the core clock only (82.7 ps at SS)
+     - +1.87 (SS, extracted)
+     - 0.0
+     - +5.01 func (FF), +4.29 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS pass
+     - 14,799
