@@ -508,6 +508,17 @@ whose sinks are still over 45 ps on the global route then takes the next size,
 in up to three passes: in the layout of 60625c0 two sinks of a leaf sized on
 the estimate alone had 75.6 ps at SS after routing.
 
+A register placed far from the other loads of its leaf can still end a long
+branch of the leaf's routed net. The buffer ECO on the routed database therefore
+puts a BUFx2 (LVT) beside each register or clock gate whose clock pin is over
+58 ps at TT (60 ps allowed), so that the long wire ends at the buffer's input
+(``flow/eco_buffers_view.tcl``). In the layout of d73fa48 one register 40 um
+from the other 13 loads of its leaf had 72.0 ps at TT where they had 32 ps. A
+buffer costs its own delay in the skew, so pins within the limit keep their
+wire: with a 50 ps threshold a synchronizer flop at 54.4 ps, 126 um from its
+hclk leaf, took a buffer and came 29 ps later at SS, which took the hclk
+registers' skew from 22.6 to 51.8 ps.
+
 The spread is why we balance the core tree after it is built (``flow/cts_balance.tcl``).
 The clock mux's AO21 first gets two BUFx24 beside it, one for every tree cell
 that it drove and one for the forwarded clock's wire to ``core_clk_out``, which
