@@ -11,8 +11,8 @@ lundy_btr,exceptions,22
 lundy_btr,hold_slack_ns,0.004291
 lundy_btr,max_delays_ns,13.5173
 lundy_btr,period_ns,52.083
-lundy_btr,power_mw,70.1651
-lundy_btr,setup_slack_ns,0.001865
+lundy_btr,power_mw,70.1636
+lundy_btr,setup_slack_ns,0.001867
 lundy_btr,synth_cells,113067
 lundy_btr,timed_endpoints,63808
-lundy_btr,wire_length_um,929060
+lundy_btr,wire_length_um,929014
