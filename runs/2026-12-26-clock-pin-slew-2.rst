@@ -5,9 +5,10 @@ This run was made on an earlier build machine, from commits that the project's
 history does not hold: their work was committed again on this history. The flow
 of 5ad7edc is that of f8865f9 but for one comment, and 6282b96 is f8865f9 with a
 clock-pin slew margin of 10 ps. The tag ``release-1.2`` named below (commit
-4c7556c) was not kept with them; release 1.2 is the layout of f8865f9 made
-from an empty build folder (``runs/2026-12-26-release-1.2.rst``). Neither build
-folder of this record is kept.
+4c7556c) was not kept with them, and no release is tagged for this layout in
+this history. A repeat of the layout of f8865f9 from an empty build folder is
+recorded in ``runs/2026-12-26-repeat-layout.rst``. Neither build folder of this
+record is kept.
 
 The layout of 6282b96 (``runs/2026-12-26-clock-pin-slew.rst``) gave SIGNOFF PASS,
 but its clock-pin slew step, which buffered every clock pin over 50 ps at TT,

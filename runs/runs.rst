@@ -320,3 +320,12 @@ Runs
      - 0
      - 0 router violations, 0 DRC violations, LVS pass
      - 14,799
+   * - Repeat of the layout from an empty build folder (``runs/2026-12-26-repeat-layout.rst``)
+     - clean clone of f8865f9, empty build folder
+     - buffer ECO's first round (32 edits, every view as recorded for 5ad7edc); stopped in its incremental route by the end of the session, no sign-off
+     - -3.10 after the swaps (SS, extracted), +1.85 on the unrouted edits
+     - not read
+     - +5.15 shift (FF) on the unrouted edits
+     - not read
+     - 0 router violations before the ECO
+     - not read
