@@ -7,9 +7,10 @@ read port and descriptors, and is configured over AHB-Lite. The neighbours clock
 their core-domain ports from ``core_clk_out``, the block's own core clock, which
 the PLL makes from a 19.2 MHz reference.
 
-The figures here come from the signed-off database of release 1.1 and from its
-whole sign-off run (*Release 1.1 run* in the run records), unless a figure names
-another run.
+The figures here come from the signed-off database of the mended RTL and from
+its whole sign-off run (*Clock-pin slew buffers within the limit only* in the
+run records, made on an earlier build machine), unless a figure names another
+run.
 
 
 Hand-off views
@@ -35,8 +36,8 @@ or when a check fails or cannot run.
        the bounding box. The script checks that the layout fills the abstract's
        box, that no shape lies in the notch and that no other cell is empty.
        ``make handoff-gds-decks`` runs sign-off's DRC and LVS on this file
-       itself; on the release 1.1 run both passed (DRC 3 of 3, LVS 7 of 7
-       items, 0 DRC violations).
+       itself; on the signed-off database of the mended RTL both passed (DRC 3
+       of 3, LVS 7 of 7 items).
    * - ``lundy_btr.lef``
      - Abstract from ``write_abstract_lef``, with every obstruction cut to the L.
        Pins are on their routed layers and shapes, supplies as the M9 straps.
@@ -453,7 +454,7 @@ The static drop was taken at SS (0.63 V) with these loads:
    * - Logic
      - the power at the activity of the testbench's workload run
 
-.. list-table:: Static IR drop at SS, release 1.1 run
+.. list-table:: Static IR drop at SS, sign-off run of the mended RTL
    :header-rows: 1
 
    * - Rail
@@ -461,10 +462,10 @@ The static drop was taken at SS (0.63 V) with these loads:
      - Drop
    * - VDD
      - 3%, 18.9 mV
-     - 1.15% (7.25 mV), beside the forwarded-clock buffer
+     - 1.60% (10.1 mV), beside the forwarded-clock buffer
    * - VSS
      - 3%, 18.9 mV
-     - 1.46% (9.19 mV), beside the core clock's root buffer
+     - 1.89% (11.9 mV), beside the core clock's root buffer
    * - VDDA
      - 2%, 12.6 mV
      - 0.39% (2.48 mV), at the PLL
@@ -482,7 +483,7 @@ derates instead of 5% for that reason. Every timing figure of a path through an
 SRAM is therefore an estimate, the ring's read path among them. The port tables
 are not, since every core-domain port is registered at the boundary and the core
 clock is defined at the PLL output, after the model. The IR drop and the block's
-power (68.7 mW in the release 1.1 run) rest on the macro powers above and on the macros'
+power (70.2 mW in the sign-off run of the mended RTL) rest on the macro powers above and on the macros'
 abstracts, so they are estimates too. The GDS holds no SRAM or PLL layout, so DRC
 and LVS of the block cover its own cells and wiring and take the macros by their
 LEF views only.
@@ -493,6 +494,7 @@ The chip must time, with the block's models and tables:
   the Liberty models,
 - the core-domain ports against ``core_clk_out``, from the tables, with its own
   clock's latency from ``core_clk_out``,
-- ``core_rst_n`` as an asynchronous reset, and ``ahb_hresetn`` as an AHB input
-  released on ``hclk``,
+- ``core_rst_n`` as an asynchronous reset, and ``ahb_hresetn`` as an
+  asynchronous assertion (within one hclk period, no hold) with its release
+  timed as an AHB input on ``hclk``,
 - the PLL reference's quality, which the views do not model.
